@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second set of cases came from a later reading of
+the plan. Each finding below gives the failing case, its severity, the fix now
+in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A core reset after 10 of 32 return beats; with untagged returns the other 22 beats would fill the next window and offset every later one.
+     - serious
+     - The responder is on ``core_clk`` and ``core_rst_n``, so no beat of a request accepted before a reset arrives after it. :doc:`integration` states it.
+     - ``reset_core`` (resets after 0, 10 and 31 beats, then a request at the first cycle allowed)
+   * - 2
+     - Frame N+1's packet arrives while rows 132 to 134 of frame N are still being classified, so a single configuration set would change their phase.
+     - serious
+     - Every row slot keeps its own frame's configuration, and phase and thresholds travel with each block. Vector beats are dropped after a core reset until a packet arrives.
+     - ``frames`` (back-to-back frames with other phases, a frame one row short and one row long), ``reset_core``
+   * - 3
+     - At phase 1/2 with vectors (+16, 0) and (0, 0) px the two patches need 18 columns, more than a 16x16 window.
+     - serious
+     - The window is the aligned one that holds the foreground anchor. Patch pixels beyond it are clamped, and the background patch is clamped to within 5 rows of the foreground patch. The model shares the rule, and the limitation is stated in the plan.
+     - ``reach`` (inside, at and beyond the reach, windows at picture borders)
+   * - 4
+     - The stall, the loop's last output, would need about 1 ns of setup at a clock gate's enable, and a ready that was already high could push a beat into a stopped register.
+     - serious
+     - The stall acts only through D-input enables. Clock gate enables come from registers, and the ingress is outside the stall.
+     - flow run ``place``: the fetch loop's slack in ``runs/``; ``backpressure``
+   * - 5
+     - The clock leaves are built with 8 sinks, so the revision's three new flops would need a new leaf buffer in a frozen tree.
+     - serious
+     - Leaves serving ``occ_config`` and ``occ_fetch_ctrl`` are built with at most 6 sinks, with spare scan flops and gates beside them.
+     - flow run ``cts`` (not run yet)
+   * - 6
+     - Two hitting band blocks back to back: the lanes still need block A's rows while block B's pass has begun.
+     - serious
+     - The pass reads from the block's start row, with edge rows repeated, so a pixel row needs only the next seven buffer entries. Lanes start at pass cycle 10. One copy of each window then serves back-to-back passes, as derived in :doc:`plan`.
+     - ``backtoback`` (largest vertical spread)
+   * - 7
+     - A miss costs the responder latency as well as 32 beats, and the throughput claim named no latency.
+     - serious
+     - The responder latency assumed is stated (at most 28 cycles for 22.8 cycles a block with one miss a band block), and the workload uses 16.
+     - ``workload`` (``FIGURE cycles_per_block``)
+   * - 8
+     - ``core_clk`` and ``core_rst_n`` in the middle of the west edge would face a flush window SRAM.
+     - serious
+     - Both pins are on the west edge of the window channel beside ``fetch_rsp``. The floorplan lists the blocked stretches.
+     - flow run ``floorplan`` and ``scripts/check_floorplan.tcl`` (pin sides)
+   * - 9
+     - Non-band blocks after a band block would finish before its mask.
+     - minor
+     - A four-entry in-order queue, entered at the decision.
+     - ``workload``, ``backpressure``
+   * - 10
+     - More than four lanes cannot shorten the 16-row pass.
+     - minor
+     - ``LANES`` is 4.
+     - trial synthesis cell count in :doc:`floorplan`
+   * - 11
+     - Column 239 would read address 240 and row 0 the previous frame's last row.
+     - minor
+     - Neighbours outside the picture take the centre vector, with no SRAM read.
+     - ``edges`` (borders), four-state check ``scripts/xcheck.sh``
+   * - 12
+     - A pass-through word in the first cycle after ``mem_rst_n`` is released is lost.
+     - minor
+     - The interface states that ``pass_in`` carries no word during reset or in the two cycles after release.
+     - ``reset_mem``
+   * - 13
+     - Hold repair on the SRAM address pins could pad the loop's net.
+     - minor
+     - Hold padding goes ahead of the address multiplexer and at each data input.
+     - flow run ``cts`` (not run yet)
+   * - 14
+     - Budget lines missing: loop wire to the far address pins, SRAM read margin, pass-through segments, corridor height for 144 pins.
+     - minor
+     - The plan and :doc:`floorplan` give the figures, with a 130 um corridor.
+     - flow run ``place``
+   * - 15
+     - A core sized from synthesis would land near 56% after the tree and repair.
+     - minor
+     - The core is sized from the routed-area estimate.
+     - ``scripts/check_floorplan.tcl`` (utilization)
+   * - 16
+     - Tags cleared when frame N+1's first block enters the edge detector; a later band block of frame N then fills windows of the old frame pair that frame N+1 can hit.
+     - serious
+     - Every tag carries its input frame number, and the tags are cleared when a band block with a new ``luma_frame`` reaches the decision, after all older fills.
+     - ``tagclear``
+   * - 17
+     - Neighbouring band blocks can never share a window placed around each block, so every band block misses in both frames, 23 + L/2 cycles a block.
+     - serious
+     - Windows are aligned 16x16 tiles chosen by the foreground anchor, so consecutive blocks along an edge share each frame's window every second block, at the price of the clamp in finding 3.
+     - ``workload`` (misses per band block printed by the model)
+   * - 18
+     - A request could not say which input frame it wants, so a responder cannot tell frames apart around an input frame change.
+     - serious
+     - The packet carries ``luma_frame``, each block carries it, and the request address holds the frame number.
+     - ``frames``, ``tagclear``
+   * - 19
+     - A packet that closes a frame early, followed by a second packet, would give the first frame's rows the second packet's settings and take the next row as the next of the old frame.
+     - serious
+     - Each row keeps its configuration and ``first`` and ``last`` flags. A packet discards the partial row and marks the newest committed row ``last``. The reader follows the flags, not the height.
+     - ``frames``

@@ -1,0 +1,426 @@
+Anguilla-OCC specification
+==========================
+
+Anguilla-OCC is the occlusion classifier of a 1080p frame-rate converter. The
+motion estimator sends one vector per 8x8 block, a picture of 240 x 135
+blocks. The block finds blocks where the vector field breaks, sizes the band
+of covered or uncovered background at the current interpolation phase, and
+for band blocks compares luma of the previous and next input frames to choose
+each band pixel's source. It is built flat, as one level ``anguilla_occ``, in
+IHP SG13G2 at 133 MHz. The ports, packet formats and results are in
+:doc:`interface`. This document gives the function, the pipeline with its
+exact timing, the memories, the clocks and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``occ_vec_ingress``
+     - two-entry skid buffer on the vector stream, beat decode, column and row counters, frame open and close
+   * - ``occ_config``
+     - the configuration register loaded by each packet
+   * - ``occ_vec_rows``
+     - four row slots (one ``occ_sram_256x32`` each) with their descriptors, the row reader and the vector read pointer
+   * - ``occ_edge_detect``
+     - 3x3 neighbourhood, discontinuity along four axes, edge normal, foreground and background vectors
+   * - ``occ_band_sizer``
+     - projection, class, band width, displacements, window coordinates and start rows
+   * - ``occ_fetch_ctrl``
+     - 2 x 16 window tags, tag compare, victim choice, stall, window SRAM addressing, request issue, fill sequencing
+   * - ``occ_win_store``
+     - four ``occ_sram_256x64``: previous and next frame, left and right halves
+   * - ``occ_win_align``
+     - row capture at the SRAM pins, row buffer, alignment of each row to the lanes
+   * - ``occ_match_lane``
+     - one band pixel a cycle: two 3x3 SADs and the source choice; ``LANES`` = 4 copies
+   * - ``occ_result``
+     - four-entry in-order result queue and the output register
+   * - ``occ_pass_through``
+     - two ``mem_clk`` register stages on the 144-bit bus
+   * - ``occ_sram_256x32``, ``occ_sram_256x64``, ``occ_clock_gate``, ``occ_reset_sync``
+     - wrappers of the kit's SRAMs, its clock gate ``sg13g2_slgcp_1`` and the two-stage reset synchronizer
+
+Classification
+--------------
+
+Neighbourhood
+~~~~~~~~~~~~~
+
+Block ``(r, c)`` is classified from the 3x3 vectors around it. A neighbour
+outside the picture (above row 0 of the frame, below its last row, left of
+column 0, right of column 239) takes the centre block's vector and error, and
+no SRAM is read for it.
+
+Edge
+~~~~
+
+Each of four axes pairs two opposite neighbours ``a`` and ``b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - axis
+     - ``a``
+     - ``b``
+     - normal when ``a`` is foreground
+     - normal when ``b`` is foreground
+   * - horizontal
+     - W
+     - E
+     - 0 (E)
+     - 4 (W)
+   * - vertical
+     - N
+     - S
+     - 6 (S)
+     - 2 (N)
+   * - diagonal
+     - NW
+     - SE
+     - 7 (SE)
+     - 3 (NW)
+   * - anti-diagonal
+     - NE
+     - SW
+     - 5 (SW)
+     - 1 (NE)
+
+The difference of an axis is ``|vx_a - vx_b| + |vy_a - vy_b|``. The axis with
+the largest difference is chosen; on a tie the earlier axis in the table wins.
+The block has an edge when that difference is greater than
+``edge_threshold``. The foreground side is the one with the smaller ``err``,
+since background next to an occlusion matches badly; on equal errors it is
+``a``. The normal points from the foreground side to the background side.
+
+Band
+~~~~
+
+With ``(nx, ny)`` the normal's components and ``d = v_fg - v_bg`` taken per
+component, the projection is ``p = nx dx + ny dy`` for normals 0, 2, 4 and 6.
+For the diagonal normals it is ``(3 (nx dx + ny dy)) >>> 2``, an arithmetic
+shift, which approximates the division by the square root of two.
+
+A positive ``p`` means that the foreground moves towards the background and
+covers it, a negative ``p`` that it uncovers it. The band width in pixels is
+
+``width = min(63, (|p| k) >> 6)``, with ``k = 16 - phase`` when covering and
+``k = phase`` when uncovering.
+
+The class is 0 without an edge, 1 with an edge whose width is 0, and 2
+(covering) or 3 (uncovering) otherwise. Only classes 2 and 3 are band blocks.
+
+Band pixels lie on the background side of a line through the block's centre.
+Pixel ``(px, py)`` of the block is a band pixel when
+``0 < nx (2 px - 7) + ny (2 py - 7) <= 2 width``.
+
+Windows and patches
+~~~~~~~~~~~~~~~~~~~
+
+For each of the two vectors ``v`` (foreground and background) the block's
+pixel ``(0, 0)``, at ``(8c, 8r)`` in the picture, moves to
+
+- ``Pprev = (8c, 8r) - ((phase v + 32) >>> 6)`` in the previous frame,
+- ``Pnext = (8c, 8r) + (((16 - phase) v + 32) >>> 6)`` in the next frame,
+
+per component, with arithmetic shifts. Each frame uses one aligned window,
+the one that holds its anchor, the foreground patch's centre
+``A = P_fg + (4, 4)``: ``tx = clamp(A.x, 0, 1919) >> 4`` and
+``ty = clamp(A.y, 0, 1079) >> 4``. In window coordinates
+``X_v = P_v.x - 16 tx`` and ``Y_v = P_v.y - 16 ty``.
+
+The vertical reach of a frame is 5 rows. The background row offset is first
+clamped to it: ``Y_bg = clamp(Y_bg, Y_fg - 5, Y_fg + 5)``. Window pixels are
+then read with clamped coordinates: the patch pixel ``(dx, dy)`` of band pixel
+``(px, py)`` along ``v`` is window pixel
+``(clamp(X_v + px + dx, 0, 15), clamp(Y_v + py + dy, 0, 15))``, for ``dx`` and
+``dy`` from -1 to 1.
+
+Aligned windows let consecutive band blocks along an edge share a window: two
+blocks whose anchors lie in the same 16-pixel column of windows hit on the
+second. The price is the clamp. A patch that reaches beyond its window is
+matched on its clamped edge pixels, and so is a background patch more than
+5 rows from the foreground patch. Both are limitations of the function, shared
+by the reference model.
+
+Source choice
+~~~~~~~~~~~~~
+
+For each band pixel and each vector, the SAD is the sum over the 3x3 patch of
+``|prev - next|``, previous-frame pixels read along the vector from the
+previous window and next-frame pixels from the next window. The mask bit is 1
+when ``SAD_fg <= SAD_bg``, so the pixel follows the foreground vector.
+
+Pipeline and timing
+-------------------
+
+Every cycle number below is a ``core_clk`` cycle. An action "in cycle t" uses
+the register values that hold during cycle t, and its result is stored at the
+edge that ends cycle t. The reference model follows this schedule exactly, and
+the fetch request and result traces of the RTL must match it cycle for cycle.
+
+Ingress
+~~~~~~~
+
+The skid buffer holds up to two beats. ``vec_ready`` is high in a cycle when
+the buffer held fewer than two beats at its start. An accepted beat is in the
+buffer from the next cycle.
+
+In each cycle the head beat is taken from the buffer when it is a
+configuration packet, when it is dropped (an unknown kind, no frame open, or
+the frame's rows complete), or when it is a vector beat and the fill slot is
+free. A vector beat is written to the fill slot's SRAM at column ``column`` in
+the cycle it is taken. Taking the 240th beat of a row also commits the row: its
+descriptor becomes valid at the end of that cycle, with the frame's
+configuration, the row number, and the flags ``first`` (row 0) and ``last``
+(row ``height - 1``). The fill slot then moves to the next of the four slots
+modulo 4. A packet taken in a cycle loads the configuration, discards any
+partial row and marks the frame's newest committed row ``last``, at the end of
+that cycle.
+
+A slot is free when its descriptor is not valid. The reader releases slots.
+
+Row reader
+~~~~~~~~~~
+
+The reader works on the head slot, which starts at slot 0 after reset. A row is
+ready when its descriptor is valid and it is ``last`` or the next slot's
+descriptor is valid. The rows above and below are in the previous and next
+slots, and are not read for a ``first`` or ``last`` row.
+
+Each block takes four reader phases, one a cycle while the front end is
+enabled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - SRAM reads (rows above, centre, below)
+     - captured at the end of the phase
+   * - 0
+     - column ``c - 1``, unless ``c = 0``
+     -
+   * - 1
+     - column ``c``
+     - the words of phase 0
+   * - 2
+     - column ``c + 1``, unless ``c = 239``
+     - the words of phase 1
+   * - 3
+     -
+     - the words of phase 2
+
+When the reader is idle in an enabled cycle and the head row is ready, that
+cycle is phase 0 of column 0. Phase 0 of column ``c + 1`` follows phase 3 of
+column ``c``. Phase 3 of column 239 ends the row: at the end of that cycle the
+slot above is released unless the row is ``first``, the row's own slot is
+released if it is ``last``, the head moves to the next slot, and the reader is
+idle.
+
+Front end and stall
+~~~~~~~~~~~~~~~~~~~
+
+After phase 3 the neighbourhood moves through three registers, edge detect
+(E), band sizer (B) and the decision register (D), one step in each enabled
+cycle. With phase 0 in cycle ``t`` and no stall, the block is in D in cycle
+``t + 7``.
+
+The front end, from the reader's phase to D, is enabled in a cycle unless D
+holds a block that the decision does not take in that cycle. A disabled cycle
+changes no front-end register and issues no vector SRAM read. This stall holds
+the registers through their enables and never drives a clock gate, and the
+ingress is outside it.
+
+Fetch decision
+~~~~~~~~~~~~~~
+
+Each of the two window SRAM pairs (previous frame, next frame) has 16 slots
+with a tag each: a valid bit, the input frame number, ``ty`` and ``tx``. A
+victim pointer per pair starts at 0.
+
+In a cycle when D holds a block, the decision waits if a pass is in its cycles
+1 to 15, a request is pending, a fill is running, or the result queue holds
+four entries. Otherwise it decides in that cycle:
+
+- A block of class 0 or 1 is taken and enters the result queue complete.
+- For a band block, if no band block has been decided since reset, or its
+  ``luma_frame`` differs from that of the last band block decided, every tag is
+  treated as invalid in this cycle, and at its end all tags are cleared and
+  both victim pointers return to 0.
+- A band block whose two windows hit (previous window ``(luma_frame, ty, tx)``
+  in the previous pair, next window ``(luma_frame + 1, ty, tx)`` in the next
+  pair) is taken. Its pass starts in this cycle, and it enters the result
+  queue waiting for its mask.
+- A band block with a miss is not taken. The request is for the previous
+  window if it misses, else for the next window, into the pair's victim slot.
+
+This decision is the block's one-cycle loop: from the tags it decides hit,
+victim and stall, drives the four window SRAM addresses for the pass's first
+row, and sets whether the front end, with the vector read pointer, moves on.
+Consecutive band blocks that hit start their passes 16 cycles apart with no
+bubble.
+
+Fill
+~~~~
+
+``fetch_req_valid`` is high from the cycle after the miss until the request is
+transferred in cycle ``a``. ``fetch_rsp_ready`` is high from cycle ``a + 1``
+until the 32nd beat is taken. Beat ``b``, taken in cycle ``u_b``, is written in
+cycle ``u_b + 1`` to row ``b >> 1`` of the victim slot, in the left SRAM for
+even ``b`` and the right one for odd ``b``. The tag is written, and the victim
+pointer moves on, in cycle ``u_31 + 1``. The decision is free again in cycle
+``u_31 + 2``, when it decides the same block anew.
+
+Pass and lanes
+~~~~~~~~~~~~~~
+
+A pass reads, in its cycle ``k`` from 0 to 15, row ``clamp(m + k, 0, 15)`` of
+the block's slot in both SRAMs of each pair, with the pair's own start row
+``m = min(Y_fg, Y_bg) - 1``, taken after the reach clamp. Rows outside the
+window repeat its edge row, so row offset ``Y_v + py + dy`` of any patch
+pixel, counted from ``m``, lies between ``py`` and ``py + 7``. That bound is
+what lets one copy of each window serve band blocks back to back.
+
+Read data are captured beside the SRAM pins at the end of cycle ``k + 1`` and
+written to row buffer entry ``k`` at the end of cycle ``k + 2``. In pass cycle
+``10 + 2 py + h`` (``h`` 0 or 1) lane ``l`` starts band pixel
+``(4h + l, py)``. Pixel row ``py`` then needs entries up to ``py + 7``, written
+by cycle ``py + 9``, and the next pass, which starts no earlier than cycle 16,
+overwrites entry ``py`` no earlier than the end of cycle ``18 + py``, after
+that row's last read in cycle ``11 + 2 py``. The row buffer therefore holds one
+copy of each window, 2 x 16 rows of 128 bits.
+
+The lanes may take up to four more cycles. The block's mask is written to its
+result queue entry at the end of pass cycle 29.
+
+Results
+~~~~~~~
+
+The result queue holds four entries in block order. An entry taken in
+decision cycle ``t`` is in the queue from ``t + 1``. A band entry is complete
+from pass cycle 30. The output register loads the head entry at the end of a
+cycle in which the head is complete and the output register is empty or its
+result is being taken. So a non-band block decided in cycle ``t`` can be
+transferred from cycle ``t + 2``, and a band block whose pass starts in cycle
+``t`` from cycle ``t + 31``.
+
+Throughput
+----------
+
+The converter makes three interpolated frames from each pair of 60 Hz input
+frames, so the block classifies 180 frames of 32,400 blocks a second, 22.8
+cycles a block at 133 MHz. A block outside a band takes 4 cycles, the reader's
+four phases. A band block that hits takes 16, its pass. A miss adds the
+request cycle, the responder latency ``L`` and 32 beats, plus two cycles to
+write the last beat and decide again, about ``35 + L``.
+
+With aligned windows, consecutive band blocks along an edge with one vector
+pair share each frame's window every second block, so a band block misses
+about once on average, half the time in each frame. With a quarter of the
+blocks in bands the mean is ``0.75 x 4 + 0.25 x (16 + 35 + L)`` or
+``15.75 + L / 4`` cycles, within 22.8 for ``L`` up to 28. The sustained
+workload uses ``L = 16`` and prints the measured figure; a run of the bench
+records it.
+
+``LANES`` is 4. Each frame's pair of SRAMs gives one window row a cycle, so the
+pass takes 16 cycles whatever the lane count, and more lanes would not shorten
+it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_vec_row0`` to ``u_vec_row3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - one row slot each, 240 words used
+   * - ``u_win_prev_lo``, ``u_win_prev_hi``, ``u_win_next_lo``, ``u_win_next_hi``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 16 window slots x 16 rows of 8 pixels; address ``{slot, row}``
+
+The wrappers tie the BIST inputs low, the bit masks high and ``A_DLY`` high.
+Read data appear 5.15 ns after the SRAM clock at the slow corner before
+derating, so every ``A_DOUT`` bit is captured by a flop beside its pin with no
+logic in between. Address pins have negative setup, which the fetch loop uses.
+Their hold (about 0.9 ns at slow on ``A_ADDR`` and 1.0 ns on ``A_DIN``) is met
+by delay on the short branches ahead of the address multiplexer and at each
+data input, never on the loop's own net.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (7.518 ns) clocks everything but the pass-through, and ``mem_clk``
+(6.666 ns) clocks only the pass-through. They are asynchronous, and no signal
+crosses between them. Each reset is released through ``occ_reset_sync``, which
+``test_mode`` bypasses.
+
+Clock gates (``occ_clock_gate`` around ``sg13g2_slgcp_1``) stop the row
+buffer and the lanes outside passes. Their enables come from registers, and
+their test enable is ``scan_en | test_mode``. The stall never drives a clock
+gate.
+
+Scan replaces every flop. Eight chains run on ``core_clk`` and one on
+``mem_clk``; no chain mixes clocks or ends on a synchronizer's first stage.
+The ``shift`` mode runs both clocks at 40 ns with ``scan_en`` and
+``test_mode`` at 1.
+
+Floorplan
+---------
+
+The floorplan is a rectangle of 1.6:1, long side east-west, at 52%
+utilization (cell and macro area over the core). The macros take 0.571 mm2.
+The first estimate, about 7,300 scan flops and 24,000 other cells, gives about
+0.72 mm2 of cells at synthesis and 0.83 mm2 routed, so the core is about
+2.7 mm2, or about 2,080 x 1,300 um. The figures are redone from each
+synthesis in :doc:`floorplan`.
+
+The bands from south to north follow the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - pass-through corridor
+     - about 130
+     - ``pass_in`` on the west edge, stage 1 at a third of the width, stage 2 at two thirds, ``pass_out`` on the east edge
+   * - previous-frame SRAM row
+     - 119
+     - ``u_win_prev_lo`` flush west, a gap of about 80 um, ``u_win_prev_hi``; pins face north (MX)
+   * - window channel
+     - about 400
+     - pin capture, row buffer, alignment, lanes; ``fetch_rsp``, ``core_clk`` and ``core_rst_n`` on the west edge
+   * - next-frame SRAM row
+     - 119
+     - ``u_win_next_lo`` and ``u_win_next_hi``; pins face south (R0)
+   * - control band
+     - about 400
+     - fetch controller above the gap between the window halves, band sizer, edge detector, configuration; ``fetch_req`` and test pins on the west edge
+   * - vector SRAM row
+     - 119
+     - four vector SRAMs flush with the north edge, pins facing south, a gap of about 190 um in the middle for the ``vec`` pins
+
+The column east of the window SRAMs holds the result queue, with the ``res``
+pins on the east edge at channel height. The fetch loop runs from the control
+band down through the gap between the window halves, so the bus corridor never
+crosses it.
+
+Band threshold revision
+-----------------------
+
+A later revision adds the 3-bit ``band_threshold``. The base keeps room for it:
+the packet field is reserved, the fetch loop keeps margin for one more term,
+the clock leaves that serve ``occ_config`` and ``occ_fetch_ctrl`` have at most
+six sinks, and spare gates and spare scan flops sit beside them.

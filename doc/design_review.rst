@@ -43,12 +43,12 @@ in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
    * - 6
      - Two hitting band blocks back to back: the lanes still need block A's rows while block B's pass has begun.
      - serious
-     - The pass reads from the block's start row, with edge rows repeated, so a pixel row needs only the next seven buffer entries. Lanes start at pass cycle 10. One copy of each window then serves back-to-back passes, as derived in :doc:`plan`.
+     - The pass reads from the block's start row, with edge rows repeated, so every patch row lies within seven positions of its pixel row. The lanes build the SADs row by row from a six-row ring for each frame, which the derivation in :doc:`plan` shows is enough for passes 16 cycles apart. A full copy of each window was tried first and synthesized to about 44,000 cells for the alignment alone.
      - ``backtoback`` (largest vertical spread)
    * - 7
      - A miss costs the responder latency as well as 32 beats, and the throughput claim named no latency.
      - serious
-     - The responder latency assumed is stated (at most 28 cycles for 22.8 cycles a block with one miss a band block), and the workload uses 16.
+     - The responder latency assumed is stated (at most 29 cycles for 22.8 cycles a block with one miss a band block), and the workload uses 16.
      - ``workload`` (``FIGURE cycles_per_block``)
    * - 8
      - ``core_clk`` and ``core_rst_n`` in the middle of the west edge would face a flush window SRAM.

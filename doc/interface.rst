@@ -251,7 +251,7 @@ still serve input frames ``luma_frame`` and ``luma_frame + 1`` of a frame
 until that frame's last result has left.
 
 The throughput figure assumes that the responder's latency, from the request
-transfer to the first return beat, is at most 30 cycles. The sustained workload
+transfer to the first return beat, is at most 29 cycles. The sustained workload
 uses 16.
 
 Results
@@ -369,7 +369,7 @@ Ordering where requests meet
    * - window fill against a pass on the same window SRAMs
      - fills and passes never overlap: a fill starts only from a decision, and the decision waits until the running pass has issued its 16 row reads
    * - victim chosen while an earlier block still uses its slot
-     - cannot happen: the lanes read only their row buffer once the pass has issued its reads, and every fill waits for the pass
+     - cannot happen: the lanes read only their row ring once the pass has issued its reads, and every fill waits for the pass
    * - configuration packet against rows still being classified
      - each row keeps its own frame's configuration, so the packet only changes rows that follow it
    * - packet inside a row

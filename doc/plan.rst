@@ -35,9 +35,9 @@ Units
    * - ``occ_win_store``
      - four ``occ_sram_256x64``: previous and next frame, left and right halves
    * - ``occ_win_align``
-     - row capture at the SRAM pins, row buffer, alignment of each row to the lanes
+     - row capture at the SRAM pins, a six-row ring for each frame, alignment of each row to the lanes, the lanes
    * - ``occ_match_lane``
-     - one band pixel a cycle: two 3x3 SADs and the source choice; ``LANES`` = 4 copies
+     - two pixel columns: row by row, the absolute differences along both vectors summed over three rows, and the source choice; ``LANES`` = 4 copies
    * - ``occ_result``
      - four-entry in-order result queue and the output register
    * - ``occ_pass_through``
@@ -283,19 +283,30 @@ the block's slot in both SRAMs of each pair, with the pair's own start row
 ``m = min(Y_fg, Y_bg) - 1``, taken after the reach clamp. Rows outside the
 window repeat its edge row, so row offset ``Y_v + py + dy`` of any patch
 pixel, counted from ``m``, lies between ``py`` and ``py + 7``. That bound is
-what lets one copy of each window serve band blocks back to back.
+what lets a short ring of rows serve band blocks back to back.
 
 Read data are captured beside the SRAM pins at the end of cycle ``k + 1`` and
-written to row buffer entry ``k`` at the end of cycle ``k + 2``. In pass cycle
-``10 + 2 py + h`` (``h`` 0 or 1) lane ``l`` starts band pixel
-``(4h + l, py)``. Pixel row ``py`` then needs entries up to ``py + 7``, written
-by cycle ``py + 9``, and the next pass, which starts no earlier than cycle 16,
-overwrites entry ``py`` no earlier than the end of cycle ``18 + py``, after
-that row's last read in cycle ``11 + 2 py``. The row buffer therefore holds one
-copy of each window, 2 x 16 rows of 128 bits.
+written to entry ``k mod 6`` of the frame's row ring at the end of cycle
+``k + 2``. The ring holds six rows of 128 bits for each frame.
 
-The lanes may take up to four more cycles. The block's mask is written to its
-result queue entry at the end of pass cycle 29.
+The SADs are built one window row at a time. Each patch stream (previous and
+next frame, foreground and background vector) reads, in pass cycle ``8 + r``
+for ``r`` from 0 to 9, its ring entry for row offset ``y_v + r - 1``, where
+``y_v = Y_v - m`` lies between 1 and 6, and aligns the ten clamped columns from
+``X_v - 1``. Each of the four lanes serves two pixel columns. For each of its
+pixels and both vectors it forms the row's three absolute differences and adds
+them to the two rows before, so pixel row ``py`` is complete once row offset
+``py + 2`` has been read, in pass cycle ``10 + py``.
+
+Position ``p`` is written at the end of cycle ``p + 2`` and read in cycle
+``p + 9 - y_v``, between ``p + 3`` and ``p + 8``. Position ``p + 6`` lands in
+the same entry at the end of cycle ``p + 8``, so six entries are enough. The
+next pass, which starts in cycle 16 at the earliest, writes its first row at
+the end of its cycle 2, after this pass's last read in cycle 17.
+
+The mask is written to the block's result queue entry at the end of pass
+cycle 19 and the entry is complete from pass cycle 30. The ten cycles between
+are margin for the lane pipeline and are not used by the RTL.
 
 Results
 ~~~~~~~
@@ -314,15 +325,16 @@ Throughput
 The converter makes three interpolated frames from each pair of 60 Hz input
 frames, so the block classifies 180 frames of 32,400 blocks a second, 22.8
 cycles a block at 133 MHz. A block outside a band takes 4 cycles, the reader's
-four phases. A band block that hits takes 16, its pass. A miss adds the
-request cycle, the responder latency ``L`` and 32 beats, plus two cycles to
-write the last beat and decide again, about ``35 + L``.
+four phases. A band block that hits takes 16, its pass. A miss delays the pass by ``34 + L``
+cycles: the request is transferred in the cycle after the decision, its 32
+beats follow from ``L`` cycles after that, and the decision comes two cycles
+after the last beat.
 
 With aligned windows, consecutive band blocks along an edge with one vector
 pair share each frame's window every second block, so a band block misses
 about once on average, half the time in each frame. With a quarter of the
-blocks in bands the mean is ``0.75 x 4 + 0.25 x (16 + 35 + L)`` or
-``15.75 + L / 4`` cycles, within 22.8 for ``L`` up to 28. The sustained
+blocks in bands the mean is ``0.75 x 4 + 0.25 x (16 + 34 + L)`` or
+``15.5 + L / 4`` cycles, within 22.8 for ``L`` up to 29. The sustained
 workload uses ``L = 16`` and prints the measured figure; a run of the bench
 records it.
 
@@ -365,8 +377,8 @@ Clocks, resets and test
 crosses between them. Each reset is released through ``occ_reset_sync``, which
 ``test_mode`` bypasses.
 
-Clock gates (``occ_clock_gate`` around ``sg13g2_slgcp_1``) stop the row
-buffer and the lanes outside passes. Their enables come from registers, and
+Clock gates (``occ_clock_gate`` around ``sg13g2_slgcp_1``) clock each ring
+entry only in the cycle it is written and stop the lanes outside passes. Their enables come from registers, and
 their test enable is ``scan_en | test_mode``. The stall never drives a clock
 gate.
 
@@ -401,7 +413,7 @@ The bands from south to north follow the data flow:
      - ``u_win_prev_lo`` flush west, a gap of about 80 um, ``u_win_prev_hi``; pins face north (MX)
    * - window channel
      - about 400
-     - pin capture, row buffer, alignment, lanes; ``fetch_rsp``, ``core_clk`` and ``core_rst_n`` on the west edge
+     - pin capture, row rings, alignment, lanes; ``fetch_rsp``, ``core_clk`` and ``core_rst_n`` on the west edge
    * - next-frame SRAM row
      - 119
      - ``u_win_next_lo`` and ``u_win_next_hi``; pins face south (R0)

@@ -1,0 +1,91 @@
+# Anguilla-OCC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+FLOW_WORK := $(BUILD)/flow
+VARIANT ?= base
+THREADS ?= 4
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(VARIANT)
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
+
+.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early clean-flow
+
+all: finish
+
+# Flow stages
+synth:
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# CI through global placement, from a clean variant
+CI_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/ci
+ci-place: VARIANT = ci
+ci-place: THREADS = 8
+ci-place:
+	rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/ihp-sg13g2/anguilla_occ/ci
+	$(MAKE) --no-print-directory synth VARIANT=ci THREADS=$(THREADS)
+	$(ORFS) floorplan
+	$(ORFS) 3_3_place_gp
+	for mode in func shift flow; do \
+		MODE=$$mode CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb $(ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_$$mode || exit 1; \
+	done
+
+# The placed database to judge: the full flow's, else the CI's
+PLACED ?= $(firstword $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base/3_place.odb) \
+	$(wildcard $(CI_RESULTS)/3_3_place_gp.odb))
+
+# Floorplan and scan targets on a placed database
+check-floorplan:
+	@test -n "$(PLACED)" || { echo "check-floorplan: no placed database, run make place or make ci-place"; exit 1; }
+	CHECK_ODB=$(PLACED) CHECK_CONFIG=$(CURDIR)/flow/config.mk \
+		openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# Constraints and taps before routing
+early:
+	@test -n "$(PLACED)" || { echo "early: no placed database, run make place or make ci-place"; exit 1; }
+	signoff run signoff/anguilla_occ.toml --early $(PLACED) --out $(BUILD)/signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/ihp-sg13g2/anguilla_occ/$(VARIANT)
+
+# Simulation and model targets
+# cases, bench, model and xcheck are kept in this section.
+
+.PHONY: model-test cases-check xcheck bench
+
+model-test:
+	python3 -m unittest discover -s model -v
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+xcheck:
+	scripts/xcheck.sh
+
+bench:
+	signoff run signoff/anguilla_occ.toml --only design,bench --out $(BUILD)/signoff/bench

@@ -1,0 +1,293 @@
+Floorplan
+=========
+
+Anguilla-OCC is placed as one flat level in bands that follow the data flow
+from south to north: the pass-through corridor, the previous-frame window
+SRAMs, the window channel, the next-frame window SRAMs, the control band and
+the vector SRAMs along the north edge. Both window pairs face the channel, so
+the row capture, the row buffer and the lanes sit between their pins, and the
+fetch loop reaches both pairs through the gap between the window halves. The
+flow in ``flow/`` builds this floorplan by script from the netlist. This page
+gives the figures and how they were derived.
+
+Size
+----
+
+The core is sized from the first synthesis of the complete RTL. Synthesis maps
+plain flops, and the flow swaps each one for its scan twin before the
+floorplan, so the synthesized area is first corrected for scan.
+
+.. list-table:: First synthesis (ABC buffers left out)
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - flops (``sg13g2_dfrbpq_1``)
+     - 4,883
+     - 239,000
+   * - other cells
+     - 28,248
+     - 253,658
+   * - all cells
+     - 33,131
+     - 492,658
+   * - all cells, with scan flops (+14.5 um2 each)
+     - 33,131
+     - 563,535
+   * - SRAM macros (4 of 416.64 x 118.78, 4 of 784.48 x 118.78)
+     - 8
+     - 570,676
+
+The count is close to the planned 31,000 cells. The flops are fewer than the
+7,300 first estimated, and the logic is larger.
+
+The plan's growth of 15 to 20% from synthesis to routing is too small for this
+design. Placement alone grew the cell area by 24%: 10,176 repair buffers,
+which the fanout limit of 8 calls for on the enables, resets and scan enable,
+and 4,127 tie cells, one for each of the 1,264 SRAM tie-offs and the 2,854
+flops without a reset, whose reset pin is tied high.
+The tree and the repair after it add about 5% more, so the core is sized for a
+growth of 1.30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - routed cell area, 563,535 x 1.30
+     - 732,596 um2
+   * - with the SRAMs
+     - 1,303,272 um2
+   * - core at 52% utilization
+     - 2,506,292 um2
+   * - core at 1.6:1
+     - 2,002.5 x 1,251.6 um
+   * - core on the site and row grid (4,170 sites of 0.48 um, 331 rows of 3.78 um)
+     - 2,001.60 x 1,251.18 um
+   * - die, with 15.36 um and 15.12 um margins
+     - 2,032.32 x 1,281.42 um
+
+The margins hold the pin escapes and are a whole number of sites and rows, so
+the core origin (15.36, 15.12) stays on the cell grid. ``DIE_AREA`` and
+``CORE_AREA`` in ``flow/config.mk`` carry these figures. If a later synthesis
+moves the cell area by more than a few percent, you redo this table and those
+two settings.
+
+Bands
+-----
+
+The SRAM rows are 118.78 um high. The corridor is 35 rows, which leaves room
+for the 146 west pins of the bus at 0.84 um. The rest is split evenly between
+the window channel and the control band, on the row grid.
+
+.. list-table:: Bands from south, in core coordinates (um)
+   :header-rows: 1
+
+   * - band
+     - from
+     - to
+     - height
+   * - pass-through corridor
+     - 0.00
+     - 132.30
+     - 132.30
+   * - previous-frame SRAM row
+     - 132.30
+     - 251.08
+     - 118.78
+   * - window channel
+     - 251.08
+     - 631.26
+     - 380.18
+   * - next-frame SRAM row
+     - 631.26
+     - 750.04
+     - 118.78
+   * - control band
+     - 750.04
+     - 1,132.40
+     - 382.36
+   * - vector SRAM row
+     - 1,132.40
+     - 1,251.18
+     - 118.78
+
+The east column beside the window SRAMs is 353 um wide and holds the result
+queue. It is narrower than the 430 um first planned, because the core is
+smaller than the first estimate while the window rows keep their length.
+
+Macros
+------
+
+The SRAMs are found by master and name and placed by ``flow/floorplan.tcl``.
+Their signal pins lie along one long edge, which is the south edge in R0.
+
+.. list-table:: Macro placement (die coordinates, lower left, um)
+   :header-rows: 1
+
+   * - instance
+     - x
+     - y
+     - orientation
+     - pins face
+   * - ``u_win_prev_lo``
+     - 15.36
+     - 147.42
+     - MX
+     - north, into the channel
+   * - ``u_win_prev_hi``
+     - 879.84
+     - 147.42
+     - MX
+     - north
+   * - ``u_win_next_lo``
+     - 15.36
+     - 646.38
+     - R0
+     - south, into the channel
+   * - ``u_win_next_hi``
+     - 879.84
+     - 646.38
+     - R0
+     - south
+   * - ``u_vec_row0`` to ``u_vec_row3``
+     - 87.84, 504.48, 1,111.20, 1,527.84
+     - 1,147.52
+     - R0
+     - south, into the control band
+
+The lower window halves are flush with the west core edge. The upper halves
+start 80 um east of them, and that gap carries the fetch loop from the control
+band down to the previous-frame address pins. The vector SRAMs are flush with
+the north core edge and leave a gap of 190 um in the middle for the vector
+stream pins and the ingress.
+
+Keep-outs and fences
+--------------------
+
+The following keep-outs are placed:
+
+- Rows stop 10 um short of every SRAM edge, which leaves the pin edges their
+  access and the power straps their vias.
+- The two 80 um gaps between the window halves carry a partial blockage of 50%
+  density, so that the placer leaves routing room at their mouths.
+- Each pass-through stage is fenced in the corridor, stage 1 centred at a third
+  of the core width and stage 2 at two thirds. A fence is 238.56 x 109.62 um,
+  about a third full, and no other cell may enter it.
+
+The three bus segments are then about 670 um each, within the 2.7, 5.4 and
+2.9 ns that the plan gives them.
+
+Pins
+----
+
+Pins sit on Metal3 at 0.84 um on the east and west edges and on Metal2 at
+0.96 um on the north edge, two tracks apart. Each group is centred in its
+stretch, and a bus runs from bit 0 upward or eastward. No pin faces the west
+edge of a flush SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - stretch
+   * - ``pass_in``, ``mem_clk``, ``mem_rst_n`` (between bits 71 and 72)
+     - west
+     - corridor
+   * - ``fetch_rsp_*``, ``core_clk``, ``core_rst_n`` (between bits 31 and 32)
+     - west
+     - window channel
+   * - ``fetch_req_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``scan_mem_in``, ``scan_mem_out``
+     - west
+     - control band
+   * - ``vec_*``
+     - north
+     - gap of the vector SRAM row
+   * - ``res_*``
+     - east
+     - window channel
+   * - ``pass_out``
+     - east
+     - corridor, each bit level with its ``pass_in`` bit
+
+Power grid
+----------
+
+The grid in ``flow/pdn.tcl`` has three layers:
+
+- Metal1 rails on every row.
+- TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, which run the full die
+  height and are the block's supply pins.
+- Metal5 straps over each SRAM, 2 um wide at a 20 um pitch.
+
+The SRAM supplies are upright Metal4 pins, ``VDD!`` over the lower third and
+``VDDARRAY!`` over the rest, both joined to ``VDD``. The Metal5 straps cross
+both stretches and every ``VSS!`` pin, and TopMetal1 joins them. TopMetal2 is
+left to the chip.
+
+Scan and clock tree
+-------------------
+
+After global placement the scan flops are stitched by location into eight
+``core_clk`` chains of about 574 flops and one ``mem_clk`` chain of 290
+flops. The order is a serpentine over 40 um strips, cut into equal parts, and
+no chain ends on a synchronizer's first stage. The clock tree uses leaves of at
+most six sinks, which keeps room on the ``occ_config`` and ``occ_fetch_ctrl``
+leaves for the band threshold revision.
+
+Building and checking
+---------------------
+
+You build the layout with the flow targets of the top-level ``Makefile``, each
+of which runs OpenROAD-flow-scripts on ``flow/config.mk`` into
+``build/flow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth``
+     - ``1_synth.v`` and ``1_synth.odb``
+   * - ``make floorplan``
+     - ``2_floorplan.odb``: macros, pins, fences, scan flops and grid
+   * - ``make place``
+     - ``3_place.odb``, with the chains stitched
+   * - ``make cts``, ``make grt``, ``make route``, ``make finish``
+     - the later stages
+   * - ``make ci-place``
+     - a clean run through global placement, with its checks
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on the placed database
+   * - ``make early``
+     - the early sign-off run on the placed database
+
+``make check-floorplan`` holds the placed database and ``flow/config.mk`` to
+these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - outline
+     - core aspect 1.6 within 0.02, long side east-west
+   * - utilization
+     - cell and macro area over the core at 52% within 3 points; before the
+       clock tree the cell area counts 5% more
+   * - macros
+     - previous-frame pair MX, others R0, lower halves flush west, vector SRAMs
+       flush north, no row within 10 um of any SRAM, two partial blockages
+   * - pins
+     - every signal pin on its edge, none beside a flush SRAM
+   * - layers
+     - ``MAX_ROUTING_LAYER`` Metal5, signal pins on Metal1 to Metal5, supply
+       pins on TopMetal1, no shape on TopMetal2
+   * - scan
+     - every flop scanned, eight ``core_clk`` chains and one ``mem_clk`` chain
+       from their input to their output port, one clock each, none ending on
+       a synchronizer's first stage
+
+Any failed line makes the script exit with status 1.

@@ -1,0 +1,75 @@
+# Anguilla-OCC flow settings
+
+export DESIGN_NAME = anguilla_occ
+export DESIGN_NICKNAME = anguilla_occ
+export PLATFORM = ihp-sg13g2
+
+OCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export OCC_FLOW = $(OCC_ROOT)/flow
+
+# Machine
+export NUM_CORES ?= 4
+export OR_SEED = 42
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(OCC_ROOT)/rtl/*.v))
+export SDC_FILE = $(OCC_FLOW)/constraints/anguilla_occ.sdc
+# ORFS clears SDC_FILE before the clock tree stage, so the re-read uses this name.
+export OCC_SDC = $(SDC_FILE)
+
+# SRAM macros, all views from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+# Repair works on both corners. Synthesis maps against the slow corner,
+# where setup is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The area script maps for delay on this kit and closed 7 ns where the
+# speed script missed by more than a nanosecond.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# Outline and core from the first synthesis, derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 2032.32 1281.42
+export CORE_AREA = 15.36 15.12 2016.96 1266.3
+export MAKE_TRACKS = $(OCC_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(OCC_FLOW)/floorplan.tcl
+export PDN_TCL = $(OCC_FLOW)/pdn.tcl
+
+# Placement
+# Routability mode spent every pass on the tiles over the SRAMs, which have no
+# vertical tracks below Metal5, so congestion is judged at global route instead.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(OCC_FLOW)/place.tcl
+
+# Clock tree
+# The fanout limit of 8 binds clock nets too. Leaves of 6 sinks keep room
+# on the config and fetch leaves for the band threshold revision.
+export CTS_CLUSTER_SIZE = 6
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OCC_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/route.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,257 @@
+// Window row buffer and match lanes
+
+module occ_win_align (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_enable,
+
+    input  wire [63:0] prev_lo_data,
+    input  wire [63:0] prev_hi_data,
+    input  wire [63:0] next_lo_data,
+    input  wire [63:0] next_hi_data,
+
+    input  wire        pass_active,
+    input  wire [3:0]  pass_cycle,
+
+    input  wire        d_take,
+    input  wire [2:0]  d_normal,
+    input  wire [5:0]  d_width,
+    input  wire [5:0]  d_prev_x_fg,
+    input  wire [5:0]  d_prev_x_bg,
+    input  wire [5:0]  d_next_x_fg,
+    input  wire [5:0]  d_next_x_bg,
+    input  wire [2:0]  d_prev_y_fg,
+    input  wire [2:0]  d_prev_y_bg,
+    input  wire [2:0]  d_next_y_fg,
+    input  wire [2:0]  d_next_y_bg,
+
+    output reg  [63:0] mask,
+    output reg         mask_write,
+    output reg         mask_complete
+);
+
+    localparam LANES = 4;
+    localparam ENTRIES = 6;
+
+    // Capture the read rows at the SRAM pins
+    reg [127:0] prev_capture;
+    reg [127:0] next_capture;
+
+    always @(posedge clk) begin
+        prev_capture <= {prev_hi_data, prev_lo_data};
+        next_capture <= {next_hi_data, next_lo_data};
+    end
+
+    // Step the ring write, pass row k into entry k mod 6 in cycle k + 2
+    reg [ENTRIES-1:0] ring_write;
+    reg [3:0]         ring_left;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_write <= {ENTRIES{1'b0}};
+            ring_left <= 4'd0;
+        end else if (pass_active && pass_cycle == 4'd1) begin
+            ring_write <= {{ENTRIES-1{1'b0}}, 1'b1};
+            ring_left <= 4'd15;
+        end else if (ring_left != 4'd0) begin
+            ring_write <= {ring_write[ENTRIES-2:0], ring_write[ENTRIES-1]};
+            ring_left <= ring_left - 4'd1;
+        end else begin
+            ring_write <= {ENTRIES{1'b0}};
+        end
+    end
+
+    // Row buffer ring, one gated clock per entry. Six entries are enough
+    // because patch row r is read in pass cycle r + 8 from pass row
+    // y + r - 1 (y is the patch's row offset, 1 to 6), which is always among
+    // the last six rows written. With y = 1 that entry is overwritten at the
+    // end of its read cycle.
+    wire [ENTRIES*128-1:0] prev_buffer;
+    wire [ENTRIES*128-1:0] next_buffer;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : rows
+            wire        entry_clk;
+            reg [127:0] prev_row;
+            reg [127:0] next_row;
+
+            occ_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (ring_write[entry]),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                prev_row <= prev_capture;
+                next_row <= next_capture;
+            end
+
+            assign prev_buffer[128*entry +: 128] = prev_row;
+            assign next_buffer[128*entry +: 128] = next_row;
+        end
+    endgenerate
+
+    // Hold the block's patch origins until its lanes start, in patch
+    // order previous fg, previous bg, next fg, next bg
+    reg [2:0]  block_normal;
+    reg [5:0]  block_width;
+    reg [19:0] block_x;
+    reg [11:0] block_y;
+
+    always @(posedge clk) begin
+        if (d_take) begin
+            block_normal <= d_normal;
+            block_width <= d_width;
+            block_x <= {d_next_x_bg[4:0], d_next_x_fg[4:0], d_prev_x_bg[4:0], d_prev_x_fg[4:0]};
+            block_y <= {d_next_y_bg, d_next_y_fg, d_prev_y_bg, d_prev_y_fg};
+        end
+    end
+
+    // Lane schedule, patch row r of every patch in pass cycle r + 8
+    wire lane_load = pass_active && pass_cycle == 4'd7;
+
+    reg       lane_run;
+    reg       lane_busy;
+    reg [3:0] lane_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_run <= 1'b0;
+            lane_busy <= 1'b0;
+            lane_row <= 4'd0;
+        end else begin
+            lane_busy <= lane_load | lane_run;
+
+            if (lane_load) begin
+                lane_run <= 1'b1;
+                lane_row <= 4'd0;
+            end else if (lane_run) begin
+                lane_row <= lane_row + 4'd1;
+                if (lane_row == 4'd9)
+                    lane_run <= 1'b0;
+            end
+        end
+    end
+
+    // Lane copies of the block
+    reg [2:0]  lane_normal;
+    reg [5:0]  lane_width;
+    reg [19:0] lane_x;
+    reg [11:0] ring_read;
+
+    always @(posedge clk) begin
+        if (lane_load) begin
+            lane_normal <= block_normal;
+            lane_width <= block_width;
+            lane_x <= block_x;
+        end
+    end
+
+    // Read pass row y + r - 1, counted modulo the ring
+    genvar patch;
+    generate
+        for (patch = 0; patch < 4; patch = patch + 1) begin : reads
+            always @(posedge clk) begin
+                if (lane_load)
+                    ring_read[3*patch +: 3] <= block_y[3*patch +: 3] - 3'd1;
+                else if (lane_run && ring_read[3*patch +: 3] == ENTRIES - 1)
+                    ring_read[3*patch +: 3] <= 3'd0;
+                else if (lane_run)
+                    ring_read[3*patch +: 3] <= ring_read[3*patch +: 3] + 3'd1;
+            end
+        end
+    endgenerate
+
+    // Align ten clamped columns from X_v - 1 for every patch. The row is
+    // widened to 35 pixels with its edge pixels repeated, so one shift by
+    // X_v + 9 also does the clamp. X_v + 9 lies in 0 to 25, so the sign bit
+    // of X_v is not used.
+    wire [4*80-1:0] aligned;
+
+    generate
+        for (patch = 0; patch < 4; patch = patch + 1) begin : patches
+            wire [2:0]   slot = ring_read[3*patch +: 3];
+            wire [127:0] row = (patch < 2) ? prev_buffer[128*slot +: 128] : next_buffer[128*slot +: 128];
+            wire [4:0]   shift = lane_x[5*patch +: 5] + 5'd9;
+            wire [279:0] widened = {{9{row[127:120]}}, row, {10{row[7:0]}}};
+
+            assign aligned[80*patch +: 80] = widened[8*shift +: 80];
+        end
+    endgenerate
+
+    // Match lanes, lane l on pixel columns 2 l and 2 l + 1
+    wire [2*LANES-1:0] lane_source;
+    wire [2:0]         source_row = lane_row[2:0] - 3'd2;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+            localparam [2:0] FIRST = 2 * lane;
+
+            wire lane_clk;
+
+            occ_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (lane_busy),
+                .test_enable (test_enable),
+                .gated_clk   (lane_clk)
+            );
+
+            occ_match_lane u_lane (
+                .clk       (lane_clk),
+                .prev_fg   (aligned[16*lane +: 32]),
+                .prev_bg   (aligned[80 + 16*lane +: 32]),
+                .next_fg   (aligned[160 + 16*lane +: 32]),
+                .next_bg   (aligned[240 + 16*lane +: 32]),
+                .pixel_x   (FIRST),
+                .pixel_y   (source_row),
+                .normal    (lane_normal),
+                .width     (lane_width),
+                .source_fg (lane_source[2*lane +: 2])
+            );
+        end
+    endgenerate
+
+    // Collect pixel row r - 2 a cycle after row r
+    reg       mask_run;
+    reg [3:0] mask_row;
+    reg [3:0] finish_wait;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_run <= 1'b0;
+            mask_row <= 4'd0;
+            mask_write <= 1'b0;
+        end else begin
+            mask_run <= lane_run;
+            mask_row <= lane_row;
+            mask_write <= mask_run && mask_row == 4'd9;
+        end
+    end
+
+    // Shift the rows in from the top rather than storing at a variable
+    // position, because Yosys writes such a store as a part-select at a
+    // negative offset, which Verilator evaluates as offset zero.
+    always @(posedge clk) begin
+        if (mask_run && mask_row >= 4'd2)
+            mask <= {lane_source, mask[63:8]};
+    end
+
+    // Complete the entry in pass cycle 29, ten cycles after the mask
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finish_wait <= 4'd0;
+            mask_complete <= 1'b0;
+        end else begin
+            if (mask_write)
+                finish_wait <= 4'd9;
+            else if (finish_wait != 4'd0)
+                finish_wait <= finish_wait - 4'd1;
+
+            mask_complete <= finish_wait == 4'd1;
+        end
+    end
+
+endmodule

@@ -41,7 +41,9 @@
       "+test=backtoback",
       "+test=tagclear",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=bottom",
+      "+test=stall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -157,6 +157,19 @@ Cases
    * - ``random``
      - 25,670
      - random frames, vectors, gaps, ready patterns and ``L = 20``
+   * - ``bottom``
+     - 167,964
+     - a full 135-row frame at phase 8 whose background sweeps from far down
+       in the next frame to far down in the previous one, with foreground
+       blocks in row 132 and at the right edge, so that band blocks of both
+       frames reach window row 67 and column 119 with start rows from 12 to 28
+       and beyond 64, and window columns beyond 16
+   * - ``stall``
+     - 28,191
+     - a run of 40 band blocks in which neighbours differ in every vector,
+       window and offset field and each block misses, and two band blocks on
+       either side of a frame change, so that every block waits in D while the
+       next one is in the reader
 
 The bench runs each case to its cycle limit, which is the model's cycle count
 plus a tenth and 200 cycles.
@@ -164,9 +177,14 @@ plus a tenth and 200 cycles.
 Limitations
 -----------
 
-No case reaches window row 67. A band block there needs a block row near 100,
-so the case would run about 100,000 cycles, and the bottom clamp at line 1079
-is checked only in the model's own code.
+Only ``bottom`` reaches window row 67, since a band block there needs a block
+row above 100. It is the longest case, and most of its cycles go to the rows
+above.
+
+Blocks leave the reader four enabled cycles apart and take three steps from N
+to D, so N, E and B never hold a block while D waits, and the goals of
+``stall`` check this. A register of N, E or B that ignored the stall would
+change only data that belongs to no block.
 
 The queue cannot be full during a fill, since only a decision adds an entry
 and a decision that misses needs a free entry. The ``backpressure`` case holds

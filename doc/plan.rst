@@ -264,6 +264,14 @@ row, and sets whether the front end, with the vector read pointer, moves on.
 Consecutive band blocks that hit start their passes 16 cycles apart with no
 bubble.
 
+The tag compare is kept out of this loop. In every cycle each tag's next
+state (cleared, written by a fill, or unchanged) is compared with both the
+keys of the block in D and those of the block in B, and the result that the
+stall selects is registered. The frame-change condition is registered the
+same way. In the decision cycle the hit is then an OR over registered match
+bits, which equals the compare of the current tags with the current keys in
+every cycle after reset.
+
 Fill
 ~~~~
 
@@ -293,10 +301,12 @@ The SADs are built one window row at a time. Each patch stream (previous and
 next frame, foreground and background vector) reads, in pass cycle ``8 + r``
 for ``r`` from 0 to 9, its ring entry for row offset ``y_v + r - 1``, where
 ``y_v = Y_v - m`` lies between 1 and 6, and aligns the ten clamped columns from
-``X_v - 1``. Each of the four lanes serves two pixel columns. For each of its
-pixels and both vectors it forms the row's three absolute differences and adds
-them to the two rows before, so pixel row ``py`` is complete once row offset
-``py + 2`` has been read, in pass cycle ``10 + py``.
+``X_v - 1``. The aligned columns are registered, and the lanes work on them in
+the next cycle, because the ring select, the shift and the subtraction do not
+fit in one cycle. Each of the four lanes serves two pixel columns. For each of
+its pixels and both vectors it forms the row's three absolute differences and
+adds them to the two rows before, so pixel row ``py`` is complete in pass cycle
+``11 + py``, one cycle after row offset ``py + 2`` has been read.
 
 Position ``p`` is written at the end of cycle ``p + 2`` and read in cycle
 ``p + 9 - y_v``, between ``p + 3`` and ``p + 8``. Position ``p + 6`` lands in
@@ -305,7 +315,7 @@ next pass, which starts in cycle 16 at the earliest, writes its first row at
 the end of its cycle 2, after this pass's last read in cycle 17.
 
 The mask is written to the block's result queue entry at the end of pass
-cycle 19 and the entry is complete from pass cycle 30. The ten cycles between
+cycle 20 and the entry is complete from pass cycle 30. The nine cycles between
 are margin for the lane pipeline and are not used by the RTL.
 
 Results

@@ -53,7 +53,11 @@ export PDN_TCL = $(OCC_FLOW)/pdn.tcl
 # vertical tracks below Metal5, so congestion is judged at global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven mode stops in its virtual rebuffering on this kit (RSZ-2008),
+# so placement is wirelength-driven and timing is repaired after it.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(OCC_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(OCC_FLOW)/place_repair.tcl
 
 # Clock tree
 # The fanout limit of 8 binds clock nets too. Leaves of 6 sinks keep room
@@ -70,6 +74,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/route.tcl
+
+# Filling
+# Decap cells break rule M1.b on this kit, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $::occ_flow scan.tcl]
+source [file join $::occ_flow spares.tcl]
+
+# Add the spares before stitching, so that their flops join the chains
+add_spare_cells
 
 # Stitch the scan chains on the global placement
 stitch_scan_chains

@@ -371,8 +371,92 @@ def random_case():
                 request_ready=(generator.randint(2, 9), 1), result_ready=(generator.randint(5, 31), 3))
 
 
+# Window clamp below and right of the picture
+
+def ramp(points, err=150):
+    line = []
+    for (start, x0, y0), (end, x1, y1) in zip(points, points[1:]):
+        for column in range(start, end):
+            fraction = (column - start) / (end - start)
+            line.append((round(x0 + fraction * (x1 - x0)), round(y0 + fraction * (y1 - y0)), err))
+    line.append((points[-1][1], points[-1][2], err))
+    return line
+
+
+def bottom():
+    rows = 135
+
+    # Sweep the background from far down in the next frame to far down in the previous one.
+    # Blocks two columns apart differ by less than the threshold, so the sweep has no edge.
+    line = ramp([(0, 0, 60), (8, 0, 100), (80, 0, 340), (100, 0, 340), (136, 0, -100), (206, 0, -340),
+                 (220, -60, -340), (239, -240, -300)])
+    field = [list(line) for _ in range(rows)]
+
+    # Set foreground blocks in row 132 within and beyond the reach
+    for index, column in enumerate(range(2, 226, 3)):
+        vx, vy, _ = line[column]
+        side = 64 if index // 8 % 2 else -64
+        field[132][column] = (vx + side, vy - 52 + 16 * (index % 8), 30)
+    field[132][40] = (0, 1023, 30)
+    field[132][180] = (0, -1024, 30)
+
+    # Move previous-frame anchors past the right edge
+    for index, row in enumerate(range(100, 126, 3)):
+        field[row][238] = (-40 - 36 * index, -220, 30)
+
+    # Move next-frame anchors past the right edge and the bottom
+    paint(field, 124, 231, 131, COLUMNS, (200, 280, 150))
+    for index, (row, column) in enumerate(((125, 238), (126, 236), (127, 238), (128, 236), (129, 238))):
+        field[row][column] = (20 + 64 * index, 300, 30)
+
+    # Fill the bottom right corner in the previous frame
+    field[133][238] = (-150, -250, 30)
+
+    stream = Stream()
+    stream.packet(phase=8, edge_threshold=48, height=rows, luma_frame=5)
+    stream.rows(field)
+    return Case("bottom", "band blocks in the last rows and columns, windows clamped to row 67 and column 119",
+                stream.beats, latency=4)
+
+
+# Front-end stall between differing band blocks
+
+def stall_run(field, row, left, count):
+    lift = 64
+    for index in range(count):
+        # Alternate two slowly drifting vectors, so that neighbours differ widely while blocks
+        # two apart differ by less than lift. The diagonals then at most tie with the vertical
+        # axis, which wins the tie.
+        shift = (140 if index % 2 else -140) + 8 * (index - count // 2)
+        background = (20 + shift, 30 - shift, 200)
+        column = left + index
+        field[row - 1][column] = (background[0] + lift, background[1] + lift, 30)
+        field[row][column] = (background[0] + lift // 2, background[1] + lift // 2, 120)
+        field[row + 1][column] = background
+
+
+def stall():
+    stream = Stream()
+
+    # Lay a run of band blocks in row 11 that miss both windows
+    field = blank(13, background=(0, 0, 150))
+    stall_run(field, 11, 100, 40)
+
+    # End the frame and start the next with band blocks
+    field[11][238] = (-300, 260, 40)
+    field[12][239] = (260, -200, 20)
+    stream.packet(phase=6, edge_threshold=80, height=13, luma_frame=2)
+    stream.rows(field)
+    field = blank(2, background=(-24, 16, 150))
+    paint(field, 0, 1, 2, 2, (220, 180, 40))
+    stream.packet(phase=11, edge_threshold=80, height=2, luma_frame=7)
+    stream.rows(field)
+    return Case("stall", "band blocks that differ in every vector and window field, each waiting on misses",
+                stream.beats, latency=6)
+
+
 CASES = (workload, reset_core, reset_mem, backpressure, frames, reach, backtoback, tagclear, edges,
-         random_case)
+         random_case, bottom, stall)
 
 
 # Goals that each case must reach in the model
@@ -550,6 +634,79 @@ def random_goals(case, trace):
     ]
 
 
+def bottom_goals(case, trace):
+    band = [block for block in decided(trace) if block.band]
+    goals = [("no band block above row 99", all(block.row >= 99 for block in band))]
+    for frame, name in ((0, "previous"), (1, "next")):
+        below = [block for block in band if block.windows[frame][1] == 67]
+        rows = [block.detail["offsets"][frame] for block in below]
+        starts = {min(foreground[1], background[1]) - 1 for foreground, background in rows}
+        right = [block for block in band if block.windows[frame][2] == 119]
+        foreground_columns = {block.detail["offsets"][frame][0][0] for block in right}
+        background_columns = {block.detail["offsets"][frame][1][0] for block in right}
+        goals += [
+            (f"{name} frame anchor below line 1079",
+             any(block.detail["anchors"][frame][1] > 1079 for block in below)),
+            (f"{name} frame start rows 12 to 28 in window row 67", set(range(12, 29)) <= starts),
+            (f"{name} frame start row beyond 64 in window row 67", any(start > 64 for start in starts)),
+            (f"{name} frame foreground and background rows beyond 16 in window row 67",
+             any(min(foreground[1], background[1]) > 16 for foreground, background in rows)),
+            (f"{name} frame anchor right of column 1919",
+             any(block.detail["anchors"][frame][0] > 1919 for block in right)),
+            (f"{name} frame foreground column 17 to 24 in window column 119",
+             bool(foreground_columns & set(range(17, 25)))),
+            (f"{name} frame foreground column beyond 24 in window column 119",
+             any(x > 24 for x in foreground_columns)),
+            (f"{name} frame background column beyond 16 in window column 119",
+             any(x > 16 for x in background_columns)),
+            (f"{name} frame window at row 67 and column 119",
+             any(block.windows[frame][2] == 119 for block in below)),
+        ]
+    return goals
+
+
+def band_fields(block):
+    foreground, background = block.detail["vectors"]
+    fields = {"foreground vx": foreground[0], "foreground vy": foreground[1],
+              "background vx": background[0], "background vy": background[1]}
+    for frame, name in ((0, "previous"), (1, "next")):
+        (foreground_x, foreground_y), (background_x, background_y) = block.detail["offsets"][frame]
+        fields.update({f"{name} ty": block.windows[frame][1], f"{name} tx": block.windows[frame][2],
+                       f"{name} foreground x": foreground_x, f"{name} foreground y": foreground_y,
+                       f"{name} background x": background_x, f"{name} background y": background_y})
+    return fields
+
+
+def stall_goals(case, trace):
+    order = decided(trace)
+    pairs = [(earlier, later) for earlier, later in zip(order, order[1:]) if earlier.band and later.band]
+    differing = [(earlier, later) for earlier, later in pairs
+                 if all(value != band_fields(later)[name] for name, value in band_fields(earlier).items())]
+
+    # Collect blocks that wait in D after a miss, with the block in the reader
+    missed = {id(block) for _, block, outcome in trace.decisions if outcome.startswith("miss")}
+    waiting = set()
+    upstream_empty = True
+    for _, block, upstream, descriptor, column, _ in trace.stalls:
+        upstream_empty &= not any(upstream)
+        if id(block) in missed and descriptor is not None and column is not None:
+            waiting.add((id(block), descriptor.config, descriptor.row, column))
+
+    def behind(pair):
+        earlier, later = pair
+        return (id(earlier), later.config, later.row, later.column) in waiting
+
+    crossing = [pair for pair in pairs if pair[0].config != pair[1].config]
+    return [
+        ("30 consecutive band pairs differ in every field", len(differing) >= 30),
+        ("the earlier block of each waits on a miss while the reader holds the later",
+         all(behind(pair) for pair in differing)),
+        ("band blocks on both sides of a frame change, the earlier waiting on a miss",
+         any(behind(pair) for pair in crossing)),
+        ("N, E and B hold no block while D waits", upstream_empty),
+    ]
+
+
 GOALS = {
     "workload": workload_goals,
     "reset_core": reset_core_goals,
@@ -561,4 +718,6 @@ GOALS = {
     "tagclear": tagclear_goals,
     "edges": edges_goals,
     "random": random_goals,
+    "bottom": bottom_goals,
+    "stall": stall_goals,
 }

@@ -203,6 +203,7 @@ def classify(grid, row, column, config):
     next_frame = (config.luma_frame + 1) % 16
     block.windows = ((previous_frame,) + previous_tile, (next_frame,) + next_tile)
     block.detail["spread"] = (bg_previous[1] - fg_previous[1], bg_next[1] - fg_next[1])
+    block.detail["offsets"] = (previous_offsets, next_offsets)
     block.detail["anchors"] = ((fg_previous[0] + 4, fg_previous[1] + 4), (fg_next[0] + 4, fg_next[1] + 4))
 
     # Match both patches of every band pixel
@@ -374,6 +375,7 @@ class Trace:
     fills: list = field(default_factory=list)
     decisions: list = field(default_factory=list)
     passes: list = field(default_factory=list)
+    stalls: list = field(default_factory=list)
     events: list = field(default_factory=list)
     counters: dict = field(default_factory=dict)
     beat_cycles: list = field(default_factory=list)
@@ -484,6 +486,9 @@ def step(core, cycle, source, responder, case, trace):
                 new_request = ("next", next_window)
                 trace.decisions.append((cycle, block, "miss next"))
     enabled = block is None or taken
+    if not enabled:
+        trace.stalls.append((cycle, block, tuple(core.stages[:3]), core.descriptors[core.head],
+                             core.reader_column, core.reader_phase))
 
     # Run the row reader and move the front end
     releases = []

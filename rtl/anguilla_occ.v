@@ -227,6 +227,11 @@ module anguilla_occ #(
     wire [2:0]  d_prev_y_bg;
     wire [2:0]  d_next_y_fg;
     wire [2:0]  d_next_y_bg;
+    wire [3:0]  b_frame;
+    wire [6:0]  b_prev_tx;
+    wire [6:0]  b_prev_ty;
+    wire [6:0]  b_next_tx;
+    wire [6:0]  b_next_ty;
 
     occ_band_sizer u_band_sizer (
         .clk          (core_clk),
@@ -263,7 +268,12 @@ module anguilla_occ #(
         .d_prev_y_fg  (d_prev_y_fg),
         .d_prev_y_bg  (d_prev_y_bg),
         .d_next_y_fg  (d_next_y_fg),
-        .d_next_y_bg  (d_next_y_bg)
+        .d_next_y_bg  (d_next_y_bg),
+        .b_frame      (b_frame),
+        .b_prev_tx    (b_prev_tx),
+        .b_prev_ty    (b_prev_ty),
+        .b_next_tx    (b_next_tx),
+        .b_next_ty    (b_next_ty)
     );
 
     // Fetch decision and window fill
@@ -289,6 +299,11 @@ module anguilla_occ #(
         .d_next_ty       (d_next_ty),
         .d_prev_start    (d_prev_start),
         .d_next_start    (d_next_start),
+        .b_frame         (b_frame),
+        .b_prev_tx       (b_prev_tx),
+        .b_prev_ty       (b_prev_ty),
+        .b_next_tx       (b_next_tx),
+        .b_next_ty       (b_next_ty),
         .d_take          (d_take),
         .fe_en           (fe_en),
         .queue_full      (queue_full),

@@ -35,7 +35,12 @@ module occ_band_sizer (
     output reg  [2:0]  d_prev_y_fg,
     output reg  [2:0]  d_prev_y_bg,
     output reg  [2:0]  d_next_y_fg,
-    output reg  [2:0]  d_next_y_bg
+    output reg  [2:0]  d_next_y_bg,
+    output wire [3:0]  b_frame,
+    output wire [6:0]  b_prev_tx,
+    output wire [6:0]  b_prev_ty,
+    output wire [6:0]  b_next_tx,
+    output wire [6:0]  b_next_ty
 );
 
     // Saturate a window column to -9..16, which keeps every column clamp of the patches exact
@@ -265,6 +270,13 @@ module occ_band_sizer (
 
     wire [6:0] next_tx = window_index(next_fg_pos_x + 13'sd4, 13'sd1919);
     wire [6:0] next_ty = window_index(next_fg_pos_y + 13'sd4, 13'sd1079);
+
+    // Window keys of the block that D loads next
+    assign b_frame = b_luma_frame;
+    assign b_prev_tx = prev_tx;
+    assign b_prev_ty = prev_ty;
+    assign b_next_tx = next_tx;
+    assign b_next_ty = next_ty;
 
     // Offset into the windows
     wire signed [12:0] prev_x_fg = prev_fg_pos_x - $signed({2'b00, prev_tx, 4'b0000});

@@ -13,6 +13,11 @@ module occ_fetch_ctrl (
     input  wire [6:0]  d_next_ty,
     input  wire [5:0]  d_prev_start,
     input  wire [5:0]  d_next_start,
+    input  wire [3:0]  b_frame,
+    input  wire [6:0]  b_prev_tx,
+    input  wire [6:0]  b_prev_ty,
+    input  wire [6:0]  b_next_tx,
+    input  wire [6:0]  b_next_ty,
     output wire        d_take,
     output wire        fe_en,
 
@@ -64,11 +69,13 @@ module occ_fetch_ctrl (
     wire fill_busy = fetch_req_valid | fetch_rsp_ready | fill_last;
     wire decide = d_valid & ~pass_active & ~fill_busy & ~queue_full;
     wire decide_band = decide & band_block;
-    wire frame_change = ~band_seen | (d_frame != last_band_frame);
+    reg  frame_change;
 
-    // Tag lookup keys
+    // Tag lookup keys of the block in D and of the block that D loads next
     wire [17:0] prev_lookup = {d_frame, d_prev_ty, d_prev_tx};
     wire [17:0] next_lookup = {d_frame, d_next_ty, d_next_tx};
+    wire [17:0] prev_upcoming = {b_frame, b_prev_ty, b_prev_tx};
+    wire [17:0] next_upcoming = {b_frame, b_next_ty, b_next_tx};
 
     // Tag write on the last fill beat
     wire [3:0]  fill_victim = fill_next ? next_victim : prev_victim;
@@ -88,22 +95,40 @@ module occ_fetch_ctrl (
 
             reg        tag_valid;
             reg [17:0] tag_key;
+            reg        match;
 
             wire [17:0] lookup = (slot < 16) ? prev_lookup : next_lookup;
+            wire [17:0] upcoming = (slot < 16) ? prev_upcoming : next_upcoming;
+
+            // Next state of the tag
+            wire        tag_write = ~clear_tags & fill_last & (fill_slot == INDEX);
+            wire        valid_next = ~clear_tags & (tag_valid | tag_write);
+            wire [17:0] key_next = tag_write ? fill_key : tag_key;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     tag_valid <= 1'b0;
                     tag_key <= 18'd0;
-                end else if (clear_tags) begin
-                    tag_valid <= 1'b0;
-                end else if (fill_last && fill_slot == INDEX) begin
-                    tag_valid <= 1'b1;
-                    tag_key <= fill_key;
+                end else begin
+                    tag_valid <= valid_next;
+                    tag_key <= key_next;
                 end
             end
 
-            assign tag_match[slot] = tag_valid & (tag_key == lookup);
+            // Compare a cycle ahead against the next tag, for both the block
+            // that D holds and the one it loads, so that the stall only selects
+            // the registered result and the compare stays out of the loop.
+            wire match_hold = valid_next & (key_next == lookup);
+            wire match_load = valid_next & (key_next == upcoming);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    match <= 1'b0;
+                else
+                    match <= fe_en ? match_load : match_hold;
+            end
+
+            assign tag_match[slot] = match;
         end
     endgenerate
 
@@ -251,6 +276,19 @@ module occ_fetch_ctrl (
                 last_band_frame <= d_frame;
             end
         end
+    end
+
+    // Frame change of the block in D, registered a cycle ahead like the tags
+    wire [3:0] last_band_frame_next = decide_band ? d_frame : last_band_frame;
+    wire       band_seen_next = band_seen | decide_band;
+    wire       change_hold = ~band_seen_next | (d_frame != last_band_frame_next);
+    wire       change_load = ~band_seen_next | (b_frame != last_band_frame_next);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_change <= 1'b1;
+        else
+            frame_change <= fe_en ? change_load : change_hold;
     end
 
 endmodule

@@ -181,9 +181,33 @@ module occ_win_align (
         end
     endgenerate
 
+    // Register the aligned columns
+    // The ring select, the shift and the lane subtraction did not fit in
+    // one cycle, so the lanes and the mask run a cycle behind the reads.
+    reg [4*80-1:0] aligned_row;
+    reg            lane_run_late;
+    reg            lane_busy_late;
+    reg [3:0]      lane_row_late;
+
+    always @(posedge clk) begin
+        aligned_row <= aligned;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_run_late <= 1'b0;
+            lane_busy_late <= 1'b0;
+            lane_row_late <= 4'd0;
+        end else begin
+            lane_run_late <= lane_run;
+            lane_busy_late <= lane_busy;
+            lane_row_late <= lane_row;
+        end
+    end
+
     // Match lanes, lane l on pixel columns 2 l and 2 l + 1
     wire [2*LANES-1:0] lane_source;
-    wire [2:0]         source_row = lane_row[2:0] - 3'd2;
+    wire [2:0]         source_row = lane_row_late[2:0] - 3'd2;
 
     genvar lane;
     generate
@@ -194,17 +218,17 @@ module occ_win_align (
 
             occ_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (lane_busy),
+                .enable      (lane_busy_late),
                 .test_enable (test_enable),
                 .gated_clk   (lane_clk)
             );
 
             occ_match_lane u_lane (
                 .clk       (lane_clk),
-                .prev_fg   (aligned[16*lane +: 32]),
-                .prev_bg   (aligned[80 + 16*lane +: 32]),
-                .next_fg   (aligned[160 + 16*lane +: 32]),
-                .next_bg   (aligned[240 + 16*lane +: 32]),
+                .prev_fg   (aligned_row[16*lane +: 32]),
+                .prev_bg   (aligned_row[80 + 16*lane +: 32]),
+                .next_fg   (aligned_row[160 + 16*lane +: 32]),
+                .next_bg   (aligned_row[240 + 16*lane +: 32]),
                 .pixel_x   (FIRST),
                 .pixel_y   (source_row),
                 .normal    (lane_normal),
@@ -225,8 +249,8 @@ module occ_win_align (
             mask_row <= 4'd0;
             mask_write <= 1'b0;
         end else begin
-            mask_run <= lane_run;
-            mask_row <= lane_row;
+            mask_run <= lane_run_late;
+            mask_row <= lane_row_late;
             mask_write <= mask_run && mask_row == 4'd9;
         end
     end
@@ -239,14 +263,14 @@ module occ_win_align (
             mask <= {lane_source, mask[63:8]};
     end
 
-    // Complete the entry in pass cycle 29, ten cycles after the mask
+    // Complete the entry in pass cycle 29, nine cycles after the mask
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             finish_wait <= 4'd0;
             mask_complete <= 1'b0;
         end else begin
             if (mask_write)
-                finish_wait <= 4'd9;
+                finish_wait <= 4'd8;
             else if (finish_wait != 4'd0)
                 finish_wait <= finish_wait - 4'd1;
 

@@ -14,7 +14,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early clean-flow
+.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early report clean-flow
 
 all: finish
 
@@ -70,6 +70,12 @@ early:
 	@test -n "$(PLACED)" || { echo "early: no placed database, run make place or make ci-place"; exit 1; }
 	signoff run signoff/anguilla_occ.toml --early $(PLACED) --out $(BUILD)/signoff-early
 
+# Timing report of a stage's database
+STAGE ?= 3_place
+report:
+	REPORT_ODB=$(RESULTS)/$(STAGE).odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
+		RUN_LOG_NAME_STEM=report_$(STAGE)
+
 clean-flow:
 	rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/ihp-sg13g2/anguilla_occ/$(VARIANT)
 
@@ -89,3 +95,20 @@ xcheck:
 
 bench:
 	signoff run signoff/anguilla_occ.toml --only design,bench --out $(BUILD)/signoff/bench
+
+# Layout checks outside sign-off
+# DB defaults to the base revision's newer of its routed and placed databases.
+
+.PHONY: scan-flush check-layout
+
+LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base
+DB ?= $(firstword $(shell ls -t $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null))
+SPEF ?= $(wildcard $(basename $(DB)).spef)
+
+scan-flush:
+	@test -n "$(DB)" || { echo "scan-flush: no database, run make place or give DB=path"; exit 1; }
+	scripts/scan_flush.sh $(DB)
+
+check-layout:
+	@test -n "$(DB)" || { echo "check-layout: no database, run make place or give DB=path"; exit 1; }
+	CHECK_ODB=$(DB) CHECK_SPEF=$(SPEF) openroad -no_init -no_splash -exit scripts/check_layout.tcl

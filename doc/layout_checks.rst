@@ -1,0 +1,141 @@
+Layout checks
+=============
+
+Three targets of the specification are judged on the layout by
+``scripts/check_layout.tcl`` rather than by the sign-off command: the
+utilization of the core, the clock arrival at the registers that serve each
+interface, and the two ``mem_clk`` stages of the pass-through bus. The script
+reads a placed or routed database into OpenROAD with the slow corner
+(``sg13g2_stdcell_slow_1p08V_125C`` and the SRAMs' ``slow_1p08V_125C`` views)
+and the ``func`` mode of ``flow/constraints/anguilla_occ.sdc``.
+
+Running the checks
+------------------
+
+You run the checks with ``make check-layout``, which takes the newer of the
+base revision's ``6_final.odb`` and ``3_place.odb`` and the SPEF beside it, if
+one exists. ``make check-layout DB=path SPEF=path`` takes another database.
+The script itself is driven by environment variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``CHECK_ODB``
+     - none, required
+     - database to check
+   * - ``CHECK_SPEF``
+     - empty
+     - parasitics; without them the wires are estimated from placement with the flow's layer RC
+   * - ``CHECK_SDC``
+     - ``flow/constraints/anguilla_occ.sdc``
+     - constraints, read with ``MODE`` set to ``func``
+   * - ``CHECK_UTIL_MIN``, ``CHECK_UTIL_MAX``
+     - 45, 55
+     - utilization window in percent
+   * - ``CHECK_PRE_TREE``
+     - 0
+     - 1 lets a database without a clock tree through the clock check unjudged
+   * - ``FLOW_HOME``
+     - ``/opt/orfs/flow``
+     - where the platform's layer RC is read from
+
+Each check prints a ``PASS`` or ``FAIL`` line with its figure, and the last
+line is ``LAYOUT CHECK PASS`` or ``LAYOUT CHECK FAIL``. A section that cannot
+be computed, for example because a register has no timed path, prints a
+``FAIL`` line with the reason. The script exits with 1 on any failure.
+
+Utilization
+-----------
+
+The utilization is the area of the standard cells and the SRAM macros over the
+core area. Fillers and decaps are left out, and the clock tree, repair buffers,
+tie cells and antenna diodes are counted, so the figure can be compared from
+placement to the finished database. The specification's target is 52%. The
+check passes from 45% to 55%. Above 55% the core is fuller than the target
+allows. Below 45% the core is more than 15% larger than the cells need, and
+its size is redone from the synthesis as described in :doc:`floorplan`.
+
+Note that a placed database has no clock tree yet and reads a few points lower
+than the same design after the tree. ``scripts/check_floorplan.tcl`` adds an
+allowance for the tree on a placed database, and this script does not.
+
+Clock arrival at port registers
+-------------------------------
+
+A port register captures an input port through logic only, or drives an output
+port through logic only. The script finds them from the ports of each
+interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - ports
+   * - ``vec_*``
+     - ``core_clk``
+     - ``vec_valid``, ``vec_data``, ``vec_ready``
+   * - ``fetch_req_*``
+     - ``core_clk``
+     - ``fetch_req_valid``, ``fetch_req_addr``, ``fetch_req_ready``
+   * - ``fetch_rsp_*``
+     - ``core_clk``
+     - ``fetch_rsp_valid``, ``fetch_rsp_data``, ``fetch_rsp_ready``
+   * - ``res_*``
+     - ``core_clk``
+     - ``res_valid``, ``res_data``, ``res_ready``
+   * - ``pass_in*``
+     - ``mem_clk``
+     - ``pass_in``
+   * - ``pass_out*``
+     - ``mem_clk``
+     - ``pass_out``
+
+For every interface and clock the script prints the number of registers and
+the least, greatest and mean clock arrival (the insertion delay), and the
+spread between least and greatest (the skew). The arrival is the clock network
+delay that the hold check at the register's ``D`` pin uses, which is the late
+arrival with the 5% derate. The SRAMs are not port registers here.
+
+A clock tree is taken to exist when every port register has at least one
+buffer between its clock port and its clock pin. Only then are the clocks
+propagated, as in the flow after the tree is built. Without a tree the
+arrivals are ideal and all zero, and the check fails. ``CHECK_PRE_TREE=1``
+turns that failure into a ``NOT JUDGED`` line and the last line into
+``LAYOUT CHECK PARTIAL``. It is meant for work on a placed database and never
+for a database that is handed on. A port register that no clock reaches fails
+the check with or without a tree.
+
+The skew is reported here for the integration notes and is not held to a
+limit. The sign-off timing check judges the skew at port registers against its
+own limit, with extracted parasitics and at every corner. On a database without
+a SPEF the figures rest on placement estimates.
+
+Pass-through stages
+-------------------
+
+Each ``pass_in[i]`` is walked forward through buffers, delay cells and
+inverters. A flop entered at ``D`` counts as a stage, and the walk goes on from
+its ``Q``. Scan pins and antenna diodes are skipped. A bit passes when its only
+endpoint is ``pass_out[i]``, it crosses exactly two flops, both clocked from
+``mem_clk``, and it is inverted an even number of times. Any other cell on the
+way fails the bit. The check prints the number of bits checked, which must be
+144.
+
+Limits
+------
+
+The checks know cells by the kit's master names (``sg13g2_buf_*``,
+``sg13g2_dlygate*``, ``sg13g2_inv_*``, ``sg13g2_slgcp_*``), so a clock path
+through any other cell counts as not reaching a clock. Only the slow corner is
+reported. The interface patterns and the pass-through width are written into
+the script and must follow any change to the ports.
+
+Each check has been seen to fail on a bad input: the utilization with
+``CHECK_UTIL_MAX=49.5`` on a placed database at 49.8%, the clock check on a
+placed database without a tree, and the stage count on a copy of a placed
+database in which the load of ``pass_out[5]`` was moved from the second stage's
+``Q`` to its ``D``, which reported ``pass_in[5] has 1 stage``.

@@ -1,0 +1,361 @@
+# Layout checks
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set script_dir [file dirname [file normalize [info script]]]
+set odb_file $::env(CHECK_ODB)
+set sdc_file [setting CHECK_SDC [file join $script_dir .. flow constraints anguilla_occ.sdc]]
+set spef_file [setting CHECK_SPEF ""]
+set failures 0
+set not_judged {}
+
+# Print one result and count a failure
+proc result {ok message} {
+    upvar #0 failures failures
+    if {$ok} {
+        puts "PASS  $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+# Run one section, failing it when it cannot be computed
+proc section {name body} {
+    puts "\n$name"
+    if {[catch {uplevel #0 $body} message]} {
+        result 0 "$name cannot be computed: $message"
+    }
+}
+
+# Read the slow corner and the database
+# Every SRAM view of the kit is read, and those without a macro here are
+# set aside by the reader, which would list each of them.
+suppress_message ORD 2056
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [lsort [glob $kit/sg13g2_sram/lib/*_slow_1p08V_125C.lib]] {
+    read_liberty $lib
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "check_layout: $odb_file"
+
+proc um2 {master} {
+    upvar #0 dbu dbu
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Classify a master as buffer, inverter, clock gate, flop or other
+proc kind_of {master} {
+    set name [$master getName]
+    switch -glob -- $name {
+        sg13g2_buf_*    { return buffer }
+        sg13g2_dlygate* { return buffer }
+        sg13g2_inv_*    { return inverter }
+        sg13g2_slgcp_*  { return clock_gate }
+        sg13g2_lgcp_*   { return clock_gate }
+        sg13g2_antenna* { return diode }
+    }
+    if {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+        return flop
+    }
+    return other
+}
+
+# Follow a clock pin back to its port, counting the buffers on the way
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    set buffers 0
+    for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $buffers]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        switch [kind_of [$inst getMaster]] {
+            buffer     -
+            inverter   { set net [[$inst findITerm A] getNet]; incr buffers }
+            clock_gate { set net [[$inst findITerm CLK] getNet] }
+            default    { break }
+        }
+    }
+    return [list "" $buffers]
+}
+
+# Utilization
+# Fillers and decaps are left out, so the figure holds from placement to the
+# finished database.
+section utilization {
+    set low [setting CHECK_UTIL_MIN 45.0]
+    set high [setting CHECK_UTIL_MAX 55.0]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [um2 $master]}]
+        } elseif {![$master isFiller] && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+            set cell_area [expr {$cell_area + [um2 $master]}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    result [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "utilization %.1f %%, window %.1f to %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+            $utilization $low $high $cell_area $macro_area $core_area]
+}
+
+# Port registers of each interface
+# A port register captures an input port through logic only, or drives an
+# output port through logic only.
+set interfaces {vec_* fetch_req_* fetch_rsp_* res_* pass_in* pass_out*}
+proc port_registers {pattern} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $pattern] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    }
+    set registers {}
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [kind_of [$inst getMaster]] eq "flop"} {
+            dict set registers [$inst getName] [list $inst $cell]
+        }
+    }
+    return [dict values $registers]
+}
+
+# Find the port registers and decide whether a clock tree exists
+# This runs before the constraints are read, which propagate the clocks only
+# on a database with a tree.
+set tree 0
+section "port registers" {
+    set port_flops {}
+    set clock_of {}
+    set total 0
+    set unbuffered 0
+    foreach pattern $interfaces {
+        set flops [port_registers $pattern]
+        dict set port_flops $pattern $flops
+        foreach register $flops {
+            set inst [lindex $register 0]
+            lassign [clock_source [$inst findITerm CLK]] clock buffers
+            dict set clock_of [$inst getName] $clock
+            incr total
+            if {$buffers == 0} {
+                incr unbuffered
+            }
+        }
+        puts [format "  %-12s %4d registers" $pattern [llength $flops]]
+    }
+    set tree [expr {$total > 0 && $unbuffered == 0}]
+    result [expr {$total > 0}] "$total port registers found"
+}
+set ::clock_tree_built $tree
+
+# Read the functional constraints and the parasitics
+set ::MODE func
+read_sdc $sdc_file
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    puts "check_layout: parasitics from $spef_file"
+} else {
+    source [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 setRC.tcl]
+    estimate_parasitics -placement
+    puts "check_layout: no SPEF, parasitics estimated from placement"
+}
+
+# Clock arrival at the port registers
+# The hold check at D times the capture clock late, so its clock network delay
+# is the register's late arrival with the derate, propagated or ideal as the
+# constraints set it.
+proc clock_latency {cell} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    set path_end [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {$path_end eq "" || [$path_end is_unconstrained]} {
+        error "no timed path ends at [get_full_name $cell]"
+    }
+    return [expr {[$path_end target_clk_delay] * 1e9}]
+}
+
+section "clock skew and insertion delay at port registers" {
+    if {$tree} {
+        puts "  clock tree present at all $total port registers, arrivals propagated"
+    } elseif {$unbuffered == $total} {
+        puts "  no clock tree at the port registers, arrivals are ideal"
+    } else {
+        puts "  clock tree incomplete, $unbuffered of $total port registers have no clock buffer, arrivals are ideal"
+    }
+    puts [format "  %-12s %-9s %9s %9s %9s %9s %9s" interface clock registers "min ns" "max ns" "mean ns" "skew ns"]
+    set worst_skew 0.0
+    set worst_name ""
+    set unclocked {}
+    foreach pattern $interfaces {
+        set groups {}
+        foreach register [dict get $port_flops $pattern] {
+            lassign $register inst cell
+            set clock [dict get $clock_of [$inst getName]]
+            if {$clock eq ""} {
+                lappend unclocked [string map {\\ ""} [$inst getName]]
+                continue
+            }
+            dict lappend groups $clock [clock_latency $cell]
+        }
+        dict for {clock arrivals} $groups {
+            set low [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set skew [expr {$high - $low}]
+            puts [format "  %-12s %-9s %9d %9.3f %9.3f %9.3f %9.3f" $pattern $clock [llength $arrivals] $low $high $mean $skew]
+            if {$skew >= $worst_skew} {
+                set worst_skew $skew
+                set worst_name "$pattern on $clock"
+            }
+        }
+    }
+    foreach name [lrange $unclocked 0 9] {
+        puts "  no clock reaches $name"
+    }
+    result [expr {![llength $unclocked]}] "[llength $unclocked] port registers without a clock"
+    set message [format "clock tree at %d of %d port registers, largest skew %.3f ns (%s)" \
+        [expr {$total - $unbuffered}] $total $worst_skew $worst_name]
+    if {$unbuffered == $total && [setting CHECK_PRE_TREE 0]} {
+        puts "NOT JUDGED  $message, pre-tree run allowed by CHECK_PRE_TREE"
+        lappend not_judged "clock skew"
+    } else {
+        result $tree $message
+    }
+}
+
+# Pass-through stage count
+# Each pass_in bit is walked forward through buffers and inverters. A flop
+# counts as a stage when the bit enters at D, and scan connections are skipped.
+proc walk_stages {net stages inversions flops} {
+    set reached {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_* [$bterm getName]]} {
+            lappend reached [list port [$bterm getName] $stages $inversions $flops]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        switch [kind_of [$inst getMaster]] {
+            diode {
+                continue
+            }
+            buffer {
+                set next [[$inst findITerm X] getNet]
+                lappend reached {*}[walk_stages $next $stages $inversions $flops]
+            }
+            inverter {
+                set next [[$inst findITerm Y] getNet]
+                lappend reached {*}[walk_stages $next $stages [expr {$inversions + 1}] $flops]
+            }
+            flop {
+                if {$pin in {SCD SCE}} {
+                    continue
+                }
+                if {$pin ne "D" || [llength $flops] > 4} {
+                    lappend reached [list cell "[$inst getName]/$pin" $stages $inversions $flops]
+                    continue
+                }
+                set next [[$inst findITerm Q] getNet]
+                if {$next ne "NULL"} {
+                    lappend reached {*}[walk_stages $next [expr {$stages + 1}] $inversions [concat $flops [list $inst]]]
+                }
+            }
+            default {
+                lappend reached [list cell "[$inst getName]/$pin" $stages $inversions $flops]
+            }
+        }
+    }
+    return $reached
+}
+
+section "pass-through stage count" {
+    set checked 0
+    set bad {}
+    for {set bit 0} {$bit < 144} {incr bit} {
+        set bterm [$block findBTerm "pass_in\[$bit\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend bad "pass_in\[$bit\] is missing"
+            continue
+        }
+        incr checked
+        set reached [walk_stages [$bterm getNet] 0 0 {}]
+        set expected "pass_out\[$bit\]"
+        set problem ""
+        if {[llength $reached] != 1} {
+            set names [lmap item $reached {lindex $item 1}]
+            set problem "reaches [llength $reached] endpoints ([join [lrange $names 0 3] {, }])"
+        } else {
+            lassign [lindex $reached 0] kind name stages inversions flops
+            set clocks [lsort -unique [lmap flop $flops {lindex [clock_source [$flop findITerm CLK]] 0}]]
+            if {$kind ne "port" || $name ne $expected} {
+                set problem "reaches $name instead of $expected"
+            } elseif {$stages != 2} {
+                set problem "has $stages [expr {$stages == 1 ? {stage} : {stages}}]"
+            } elseif {$clocks ne "mem_clk"} {
+                set problem "has stages on [join [lmap clock $clocks {expr {$clock eq {} ? {no clock} : $clock}}] {, }]"
+            } elseif {$inversions % 2} {
+                set problem "is inverted"
+            }
+        }
+        if {$problem ne ""} {
+            lappend bad "pass_in\[$bit\] $problem"
+        }
+    }
+    foreach line [lrange $bad 0 9] {
+        puts "  $line"
+    }
+    result [expr {$checked == 144 && ![llength $bad]}] \
+        "pass-through: $checked bits checked, [expr {$checked - [llength $bad]}] with exactly two mem_clk stages"
+}
+
+puts ""
+if {$failures} {
+    puts "LAYOUT CHECK FAIL ($failures failed)"
+    exit 1
+}
+if {[llength $not_judged]} {
+    puts "LAYOUT CHECK PARTIAL ([join $not_judged {, }] not judged)"
+    exit 0
+}
+puts "LAYOUT CHECK PASS"

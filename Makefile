@@ -14,14 +14,13 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early report clean-flow
+.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early report picture clean-flow
 
 all: finish
 
 # Flow stages
 synth:
 	$(ORFS) synth
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -75,6 +74,13 @@ STAGE ?= 3_place
 report:
 	REPORT_ODB=$(RESULTS)/$(STAGE).odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 		RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# Layout picture of a stage's database
+WIDTH ?= 1000
+picture:
+	mkdir -p $(BUILD)/pictures
+	PICTURE_ODB=$(RESULTS)/$(STAGE).odb PICTURE_PNG=$(BUILD)/pictures/$(VARIANT)_$(STAGE).png \
+		PICTURE_WIDTH=$(WIDTH) openroad -no_init -no_splash -exit $(CURDIR)/flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/{results,logs,objects,reports}/ihp-sg13g2/anguilla_occ/$(VARIANT)

@@ -266,11 +266,12 @@ bubble.
 
 The tag compare is kept out of this loop. In every cycle each tag's next
 state (cleared, written by a fill, or unchanged) is compared with both the
-keys of the block in D and those of the block in B, and the result that the
-stall selects is registered. The frame-change condition is registered the
-same way. In the decision cycle the hit is then an OR over registered match
-bits, which equals the compare of the current tags with the current keys in
-every cycle after reset.
+keys of the block in D and those of the block in B, and both results are
+registered, with the front-end enable beside them. In the decision cycle that
+registered enable selects, for each tag, the result for the block now in D,
+and the hit is an OR over the selected bits. This equals the compare of the
+current tags with the current keys in every cycle after reset. The
+frame-change condition is registered the same way.
 
 Fill
 ~~~~

@@ -66,6 +66,7 @@ export CTS_CLUSTER_SIZE = 6
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(OCC_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(OCC_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0

@@ -69,7 +69,10 @@ module occ_fetch_ctrl (
     wire fill_busy = fetch_req_valid | fetch_rsp_ready | fill_last;
     wire decide = d_valid & ~pass_active & ~fill_busy & ~queue_full;
     wire decide_band = decide & band_block;
-    reg  frame_change;
+    reg  advanced;
+    reg  change_held;
+    reg  change_loaded;
+    wire frame_change = advanced ? change_loaded : change_held;
 
     // Tag lookup keys of the block in D and of the block that D loads next
     wire [17:0] prev_lookup = {d_frame, d_prev_ty, d_prev_tx};
@@ -95,7 +98,6 @@ module occ_fetch_ctrl (
 
             reg        tag_valid;
             reg [17:0] tag_key;
-            reg        match;
 
             wire [17:0] lookup = (slot < 16) ? prev_lookup : next_lookup;
             wire [17:0] upcoming = (slot < 16) ? prev_upcoming : next_upcoming;
@@ -116,19 +118,26 @@ module occ_fetch_ctrl (
             end
 
             // Compare a cycle ahead against the next tag, for both the block
-            // that D holds and the one it loads, so that the stall only selects
-            // the registered result and the compare stays out of the loop.
+            // that D holds and the one it loads, and register both results.
+            // The stall selects between them after the registers, because
+            // synthesis moved a select ahead of the registers into the keys.
             wire match_hold = valid_next & (key_next == lookup);
             wire match_load = valid_next & (key_next == upcoming);
 
+            reg  match_held;
+            reg  match_loaded;
+
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    match <= 1'b0;
-                else
-                    match <= fe_en ? match_load : match_hold;
+                if (!rst_n) begin
+                    match_held <= 1'b0;
+                    match_loaded <= 1'b0;
+                end else begin
+                    match_held <= match_hold;
+                    match_loaded <= match_load;
+                end
             end
 
-            assign tag_match[slot] = match;
+            assign tag_match[slot] = advanced ? match_loaded : match_held;
         end
     endgenerate
 
@@ -285,10 +294,15 @@ module occ_fetch_ctrl (
     wire       change_load = ~band_seen_next | (b_frame != last_band_frame_next);
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            frame_change <= 1'b1;
-        else
-            frame_change <= fe_en ? change_load : change_hold;
+        if (!rst_n) begin
+            advanced <= 1'b0;
+            change_held <= 1'b1;
+            change_loaded <= 1'b1;
+        end else begin
+            advanced <= fe_en;
+            change_held <= change_hold;
+            change_loaded <= change_load;
+        end
     end
 
 endmodule

@@ -126,8 +126,6 @@ module anguilla_occ #(
     wire [31:0] nb_sw;
     wire [31:0] nb_s;
     wire [31:0] nb_se;
-    wire [159:0] east_words;
-    wire [14:0] east_selects;
 
     occ_vec_rows u_vec_rows (
         .clk                (core_clk),
@@ -160,9 +158,7 @@ module anguilla_occ #(
         .nb_e               (nb_e),
         .nb_sw              (nb_sw),
         .nb_s               (nb_s),
-        .nb_se              (nb_se),
-        .east_words         (east_words),
-        .east_selects       (east_selects)
+        .nb_se              (nb_se)
     );
 
     // Edge detector
@@ -196,8 +192,6 @@ module anguilla_occ #(
         .nb_sw             (nb_sw),
         .nb_s              (nb_s),
         .nb_se             (nb_se),
-        .east_words        (east_words),
-        .east_selects      (east_selects),
         .e_valid           (e_valid),
         .e_edge            (e_edge),
         .e_normal          (e_normal),

@@ -18,8 +18,6 @@ module occ_edge_detect (
     input  wire [31:0] nb_sw,
     input  wire [31:0] nb_s,
     input  wire [31:0] nb_se,
-    input  wire [159:0] east_words,
-    input  wire [14:0] east_selects,
     output reg         e_valid,
     output reg         e_edge,
     output reg  [2:0]  e_normal,
@@ -46,52 +44,15 @@ module occ_edge_detect (
         end
     endfunction
 
-    // Measure the east axes against every east candidate, then select
-    // The east column comes from the pin flops through a select that would
-    // otherwise precede the subtractors. The select lines are one-hot in
-    // every cycle that loads a valid block.
-    wire [4:0] above_select = east_selects[4:0];
-    wire [4:0] centre_select = east_selects[9:5];
-    wire [4:0] below_select = east_selects[14:10];
-
-    reg [11:0] h_x;
-    reg [11:0] h_y;
-    reg [11:0] d_x;
-    reg [11:0] d_y;
-    reg [11:0] a_x;
-    reg [11:0] a_y;
-    reg        a_fg_h;
-    reg        a_fg_d;
-    reg        a_fg_a;
-
-    integer candidate;
-
-    always @(*) begin
-        h_x = 12'd0;
-        h_y = 12'd0;
-        d_x = 12'd0;
-        d_y = 12'd0;
-        a_x = 12'd0;
-        a_y = 12'd0;
-        a_fg_h = 1'b0;
-        a_fg_d = 1'b0;
-        a_fg_a = 1'b0;
-        for (candidate = 0; candidate < 5; candidate = candidate + 1) begin
-            h_x = h_x | ({12{centre_select[candidate]}} & magnitude(nb_w[10:0], east_words[32*candidate +: 11]));
-            h_y = h_y | ({12{centre_select[candidate]}} & magnitude(nb_w[21:11], east_words[32*candidate + 11 +: 11]));
-            d_x = d_x | ({12{below_select[candidate]}} & magnitude(nb_nw[10:0], east_words[32*candidate +: 11]));
-            d_y = d_y | ({12{below_select[candidate]}} & magnitude(nb_nw[21:11], east_words[32*candidate + 11 +: 11]));
-            a_x = a_x | ({12{above_select[candidate]}} & magnitude(east_words[32*candidate +: 11], nb_sw[10:0]));
-            a_y = a_y | ({12{above_select[candidate]}} & magnitude(east_words[32*candidate + 11 +: 11], nb_sw[21:11]));
-            a_fg_h = a_fg_h | (centre_select[candidate] & (nb_w[31:22] <= east_words[32*candidate + 22 +: 10]));
-            a_fg_d = a_fg_d | (below_select[candidate] & (nb_nw[31:22] <= east_words[32*candidate + 22 +: 10]));
-            a_fg_a = a_fg_a | (above_select[candidate] & (east_words[32*candidate + 22 +: 10] <= nb_sw[31:22]));
-        end
-    end
-
-    // Measure the centre column's axis
+    // Measure each axis
+    wire [11:0] h_x = magnitude(nb_w[10:0], nb_e[10:0]);
+    wire [11:0] h_y = magnitude(nb_w[21:11], nb_e[21:11]);
     wire [11:0] v_x = magnitude(nb_n[10:0], nb_s[10:0]);
     wire [11:0] v_y = magnitude(nb_n[21:11], nb_s[21:11]);
+    wire [11:0] d_x = magnitude(nb_nw[10:0], nb_se[10:0]);
+    wire [11:0] d_y = magnitude(nb_nw[21:11], nb_se[21:11]);
+    wire [11:0] a_x = magnitude(nb_ne[10:0], nb_sw[10:0]);
+    wire [11:0] a_y = magnitude(nb_ne[21:11], nb_sw[21:11]);
 
     // Compare sums by the sign of one four-term sum, which maps to a carry-save tree and skips the sum adders
     function sum_below;
@@ -127,7 +88,10 @@ module occ_edge_detect (
                     | (pick_a & ~sum_below(a_x, a_y, threshold, step));
 
     // Pick the side with the smaller error
+    wire a_fg_h = (nb_w[31:22] <= nb_e[31:22]);
     wire a_fg_v = (nb_n[31:22] <= nb_s[31:22]);
+    wire a_fg_d = (nb_nw[31:22] <= nb_se[31:22]);
+    wire a_fg_a = (nb_ne[31:22] <= nb_sw[31:22]);
 
     // Order each axis before the choice, so that only one select follows the comparisons
     wire [21:0] fg_h = a_fg_h ? nb_w[21:0] : nb_e[21:0];

@@ -31,9 +31,7 @@ module occ_vec_rows (
     output wire [31:0] nb_e,
     output reg  [31:0] nb_sw,
     output reg  [31:0] nb_s,
-    output wire [31:0] nb_se,
-    output wire [159:0] east_words,
-    output wire [14:0] east_selects
+    output wire [31:0] nb_se
 );
 
     localparam [7:0] LAST_COLUMN = 8'd239;
@@ -297,10 +295,6 @@ module occ_vec_rows (
     end
 
     // Build the east column straight from the pin flops, with the substitution folded into the select
-    // Hand the edge detector the east candidates and their selects as well
-    assign east_words = {centre, pin_words};
-    assign east_selects = {east_below_select, east_centre_select, east_above_select};
-
     assign nb_ne = ({32{east_above_select[0]}} & pin_words[31:0])
                  | ({32{east_above_select[1]}} & pin_words[63:32])
                  | ({32{east_above_select[2]}} & pin_words[95:64])

@@ -14,7 +14,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early report picture clean-flow
+.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early signoff views report picture clean-flow
 
 all: finish
 
@@ -69,6 +69,27 @@ early:
 	@test -n "$(PLACED)" || { echo "early: no placed database, run make place or make ci-place"; exit 1; }
 	signoff run signoff/anguilla_occ.toml --early $(PLACED) --out $(BUILD)/signoff-early
 
+# Full sign-off of the base revision, with the project's own layout checks
+signoff: finish
+	signoff run signoff/anguilla_occ.toml --out $(BUILD)/signoff/full --record
+	$(MAKE) --no-print-directory scan-flush check-layout xcheck \
+		DB=$(RESULTS)/6_final.odb SPEF=$(wildcard $(RESULTS)/6_final.spef)
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Each Liberty view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output.
+VIEWS := $(BUILD)/views
+views: finish
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/anguilla_occ.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/anguilla_occ.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/anguilla_occ.spef
+	cp $(RESULTS)/anguilla_occ.lef $(RESULTS)/anguilla_occ_slow.lib $(RESULTS)/anguilla_occ_fast.lib $(VIEWS)/
+	cp flow/constraints/anguilla_occ.sdc $(VIEWS)/anguilla_occ.sdc
+
 # Timing report of a stage's database
 STAGE ?= 3_place
 report:
@@ -88,7 +109,11 @@ clean-flow:
 # Simulation and model targets
 # cases, bench, model and xcheck are kept in this section.
 
-.PHONY: model-test cases-check xcheck bench
+.PHONY: check model-test cases-check xcheck bench
+
+# The project's test command, which CI runs
+check:
+	scripts/check.sh
 
 model-test:
 	python3 -m unittest discover -s model -v

@@ -1,13 +1,15 @@
 Layout checks
 =============
 
-Three targets of the specification are judged on the layout by
+Several targets of the specification are judged on the layout by
 ``scripts/check_layout.tcl`` rather than by the sign-off command: the
 utilization of the core, the clock arrival at the registers that serve each
-interface, and the two ``mem_clk`` stages of the pass-through bus. The script
-reads a placed or routed database into OpenROAD with the slow corner
-(``sg13g2_stdcell_slow_1p08V_125C`` and the SRAMs' ``slow_1p08V_125C`` views)
-and the ``func`` mode of ``flow/constraints/anguilla_occ.sdc``.
+interface, the clock tree's leaves, spare cells and SRAM clocks, which keep
+room for the band threshold revision, and the two ``mem_clk`` stages of the
+pass-through bus. The script reads a placed or routed database into OpenROAD
+with the slow corner (``sg13g2_stdcell_slow_1p08V_125C`` and the SRAMs'
+``slow_1p08V_125C`` views) and the ``func`` mode of
+``flow/constraints/anguilla_occ.sdc``.
 
 Running the checks
 ------------------
@@ -37,7 +39,7 @@ The script itself is driven by environment variables:
      - utilization window in percent
    * - ``CHECK_PRE_TREE``
      - 0
-     - 1 lets a database without a clock tree through the clock check unjudged
+     - 1 lets a database without a clock tree through the clock checks unjudged
    * - ``FLOW_HOME``
      - ``/opt/orfs/flow``
      - where the platform's layer RC is read from
@@ -114,6 +116,65 @@ limit. The sign-off timing check judges the skew at port registers against its
 own limit, with extracted parasitics and at every corner. On a database without
 a SPEF the figures rest on placement estimates.
 
+Clock tree
+----------
+
+The tree is judged on its leaves, on the spare cells beside the configuration
+and fetch decision flops, and on the SRAM clocks. These checks need a clock
+tree, found as for the clock arrival. On a database without one they fail, or
+print ``NOT JUDGED`` with ``CHECK_PRE_TREE=1``.
+
+The script walks each clock of the constraints forward from its source port
+through buffers, inverters and the ``CLK`` pin of clock gates, and prints the
+number of nets, leaves and clocked flops of each clock. A leaf is a net of
+this network that is driven by a buffer or an inverter and clocks at least one
+flop. The sinks of a net are all of its input pins. Note that the dummy loads
+(``clkload*``) that the tree builder adds to balance a leaf count as sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - judged on
+     - limit
+   * - clock fanout
+     - every net driven by a buffer or inverter of the clock network, or by a ``clkbuf*`` or ``clkinv*`` cell
+     - 8 sinks
+   * - configuration and fetch leaves
+     - the net on the ``CLK`` pin of every flop named ``u_config.*`` or ``u_fetch_ctrl.*``
+     - a leaf of at most 6 sinks
+   * - spare count
+     - cells named ``<unit>_spare_flop_<n>`` and ``<unit>_spare_<function>_<n>`` for the units ``u_config`` and ``u_fetch_ctrl``
+     - at least 6 flops and 20 gates a unit
+   * - spare clock
+     - ``CLK`` of every spare flop
+     - a leaf of the same clock as the unit's flops
+   * - spare scan
+     - ``SCD`` and ``Q`` of every spare flop
+     - ``SCD`` driven by a flop or a scan input port, ``Q`` driving an ``SCD`` or a scan output port
+   * - spare distance
+     - origin of every spare cell
+     - 150 um (Manhattan) from the centroid of the origins of the unit's flops
+   * - SRAM clocks
+     - ``A_CLK`` of every ``RM_IHPSG13_1P_*`` macro
+     - a leaf that also clocks a flop and has no clock gate above it, on exactly 8 macros
+
+The limit of 6 sinks leaves room on the leaves of the configuration and fetch
+decision flops, because the band threshold revision's new flops must join
+existing leaves without rebuilding the tree. The scan walks pass through
+buffers and inverters, so a scan port buffer or a repair buffer on the chain
+is accepted. An SRAM whose clock hangs on a macro tree of its own has a leaf
+that clocks no flop, and fails the SRAM check. The SRAMs take the ungated
+``core_clk``, so a leaf below the clock gate of a ring entry or a lane fails
+it too, even though it clocks flops.
+
+The fanout line names the net with the largest fanout, and the leaf line gives
+the number of configuration and fetch leaves and their largest sink count. The
+spare line gives the counts and the largest distance, with the farthest cell
+of each unit above it. The SRAM check lists each macro's leaf with its sinks
+and flops. Nets driven by a clock port or a clock gate are left to the
+sign-off fanout check.
+
 Pass-through stages
 -------------------
 
@@ -132,10 +193,23 @@ The checks know cells by the kit's master names (``sg13g2_buf_*``,
 ``sg13g2_dlygate*``, ``sg13g2_inv_*``, ``sg13g2_slgcp_*``), so a clock path
 through any other cell counts as not reaching a clock. Only the slow corner is
 reported. The interface patterns and the pass-through width are written into
-the script and must follow any change to the ports.
+the script and must follow any change to the ports, as must the unit names,
+the spare cell names, the SRAM clock pin and the number of SRAMs.
 
 Each check has been seen to fail on a bad input: the utilization with
 ``CHECK_UTIL_MAX=49.5`` on a placed database at 49.8%, the clock check on a
 placed database without a tree, and the stage count on a copy of a placed
 database in which the load of ``pass_out[5]`` was moved from the second stage's
 ``Q`` to its ``D``, which reported ``pass_in[5] has 1 stage``.
+
+The clock tree checks have been seen to fail on copies of a tree database
+edited with odb: a leaf given nine sinks (largest fanout 9), a seventh flop on
+a configuration leaf after the dummy loads were removed (largest 7 sinks), the
+clock pin of a fetch decision flop left open, a spare gate moved 200 um east
+(207.7 um), a spare flop with its ``SCD`` or its ``Q`` left open, a spare flop
+moved to a ``mem_clk`` leaf, three spare gates removed (19 gates), and an SRAM
+clock pin left open. An earlier tree, in which the SRAMs had a macro tree of
+their own, reported 0 of 8 SRAMs on a register leaf, and a tree that hung two
+window SRAMs on leaves below ring entry clock gates reported 6 of 8. A placed
+database fails all three checks, and reports them ``NOT JUDGED`` with
+``CHECK_PRE_TREE=1``.

@@ -144,3 +144,39 @@ the scripts:
 Both must end in ``SCAN FLUSH FAIL``. The flush does not check capture, the
 shift at speed with real delays, or the ``shift`` mode's timing, which the
 sign-off timing check covers.
+
+Mutants
+-------
+
+``signoff run signoff/anguilla_occ.toml --only mutants`` draws single-bit
+mutants of the RTL as Yosys reads it and runs every bench case on each. On
+revision 3 (commit ``d8baae2``) the benches catch 27 of 30 drawn over all
+modules and 16 of 20 in control logic. The survivors below have no better
+test, for the reason given. Each reason was reached by reasoning on the RTL
+and the model, and none was proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no bench run can see it
+   * - test enable of the lane clock gates stuck at 0 (``occ_clock_gate``)
+     - The test enable only matters in scan shift, which the RTL benches do not
+       run. The scan flush of the layout netlist fails when one clock gate's
+       test enable is tied low (``scripts/scan_flush.sh --mutate gate``).
+   * - ``u_fetch_ctrl.tags[*].match_loaded`` without reset
+     - The registered enable is 0 in the first cycle after reset, so the
+       register is loaded before it is first selected.
+   * - start-row saturation at 24 in place of 16 (``occ_band_sizer``)
+     - A pass reads row ``clamp(m + k, 0, 15)``, so every start row from 15 up
+       reads the same rows. The ``bottom`` case reaches start rows from 12 to
+       28.
+   * - front-end enable stuck at 1 on ``d_next_ty``, ``b_next_bg_y`` and
+       ``e_bg_y``
+     - Blocks leave the reader four enabled cycles apart, so while D waits
+       the stages before it hold no block. The ``stall`` case asserts this in
+       every stall cycle, and the model confirms it for all twelve cases.
+   * - ``change_held`` stuck at 0 (frame change of a block that waits in D)
+     - Every tag key holds the block's input frame number, so a block of a new
+       frame misses the old frame's tags whether or not they are cleared. Only
+       the victim slot differs, which no port shows.

@@ -2,9 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Hang each SRAM clock pin on the nearest register leaf of its clock
-# A leaf takes at most one SRAM, and keeps within the fanout limit of 8.
+# Find the register leaves
+# A leaf that serves the configuration or the fetch decision keeps at most six
+# sinks for the band threshold revision, so its dummy load is removed and it
+# takes no SRAM.
 set leaves {}
+set dummies 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
         continue
@@ -12,16 +15,42 @@ foreach inst [[ord::get_db_block] getInsts] {
     set net [[$inst findITerm X] getNet]
     set flops 0
     set sample NULL
+    set reserved 0
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads $iterm
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$load getMaster] getName]]} {
             incr flops
             set sample $iterm
+            if {[string match u_config.* [$load getName]] || [string match u_fetch_ctrl.* [$load getName]]} {
+                set reserved 1
+            }
         }
     }
-    if {$flops > 0 && [llength [$net getITerms]] <= 8} {
+    if {$reserved} {
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            if {[llength $loads] > 6 && [string match clkload* [$load getName]]} {
+                odb::dbInst_destroy $load
+                set loads [lrange $loads 0 end-1]
+                incr dummies
+            }
+        }
+        continue
+    }
+    if {$flops > 0 && [llength [$net getITerms]] <= 8 && ![behind_clock_gate $sample]} {
         lappend leaves [list $inst $net [clock_port $sample]]
     }
 }
+puts "cts: removed $dummies dummy loads from the configuration and fetch leaves"
+
+# Hang each SRAM clock pin on the nearest free register leaf of its clock
+# A gated leaf is never offered, and a leaf takes at most one SRAM and keeps
+# within the fanout limit of 8.
 foreach entry $::sram_clocks {
     lassign $entry name port
     set pin [[[ord::get_db_block] findInst $name] findITerm A_CLK]

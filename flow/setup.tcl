@@ -60,6 +60,30 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Tell whether a clock pin sits behind a clock gate
+proc behind_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match *gcp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # Return the instances whose master name matches
 proc insts_of_master {pattern} {
     set found {}

@@ -260,6 +260,392 @@ section "clock skew and insertion delay at port registers" {
     }
 }
 
+# Clock network
+# Each clock is walked forward from its source port through buffers, inverters
+# and clock gates. A net of the network that clocks a flop is a leaf, and each
+# net keeps the nearest clock gate above it.
+proc trace_clock {clock net} {
+    upvar #0 clock_nets clock_nets
+    set queue [list $net ""]
+    while {[llength $queue]} {
+        set queue [lassign $queue net gate]
+        if {[dict exists $clock_nets [$net getName]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        set driver_kind [expr {$driver eq "NULL" ? "port" : [kind_of [[$driver getInst] getMaster]]}]
+        set sinks 0
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr sinks
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set next NULL
+            set next_gate $gate
+            switch [kind_of [$inst getMaster]] {
+                buffer     { set next [[$inst findITerm X] getNet] }
+                inverter   { set next [[$inst findITerm Y] getNet] }
+                clock_gate {
+                    if {$pin eq "CLK"} {
+                        set next [[$inst findITerm GCLK] getNet]
+                        set next_gate [$inst getName]
+                    }
+                }
+                flop       { if {$pin eq "CLK"} { incr flops } }
+            }
+            if {$next ne "NULL"} {
+                lappend queue $next $next_gate
+            }
+        }
+        dict set clock_nets [$net getName] \
+            [dict create net $net clock $clock gate $gate driver $driver_kind sinks $sinks flops $flops]
+    }
+}
+
+# Return the clock net record of a pin, or an empty record when no clock reaches it
+proc clock_net_of {iterm} {
+    upvar #0 clock_nets clock_nets
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+        return [dict create net $net clock "" gate "" driver none sinks 0 flops 0]
+    }
+    return [dict get $clock_nets [$net getName]]
+}
+
+# Tell a leaf built by the tree, a buffer or inverter net that clocks a flop
+proc is_tree_leaf {record} {
+    return [expr {[dict get $record driver] in {buffer inverter} && [dict get $record flops] > 0}]
+}
+
+# Report a tree check as not judged or failed on a database without a tree
+proc judge_tree {name} {
+    upvar #0 tree tree unbuffered unbuffered total total
+    if {$tree} {
+        return 1
+    }
+    if {$unbuffered == $total && [setting CHECK_PRE_TREE 0]} {
+        puts "NOT JUDGED  $name, no clock tree, pre-tree run allowed by CHECK_PRE_TREE"
+        lappend ::not_judged $name
+    } else {
+        result 0 "$name needs a clock tree, and $unbuffered of $total port registers have no clock buffer"
+    }
+    return 0
+}
+
+set clock_nets {}
+section "clock network" {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "clock [get_name $clock] has no source port in the database"
+            }
+            trace_clock [get_name $clock] [$bterm getNet]
+        }
+    }
+    if {![dict size $clock_nets]} {
+        error "no clock source port found"
+    }
+    set summary {}
+    dict for {name record} $clock_nets {
+        set clock [dict get $record clock]
+        dict incr summary "$clock nets"
+        if {[is_tree_leaf $record]} {
+            dict incr summary "$clock leaves"
+            dict incr summary "$clock flops" [dict get $record flops]
+        }
+    }
+    foreach clock [lsort -unique [lmap {name record} $clock_nets {dict get $record clock}]] {
+        puts [format "  %-9s %5d nets, %5d leaves clocking %5d flops" $clock \
+            [dict get $summary "$clock nets"] \
+            [expr {[dict exists $summary "$clock leaves"] ? [dict get $summary "$clock leaves"] : 0}] \
+            [expr {[dict exists $summary "$clock flops"] ? [dict get $summary "$clock flops"] : 0}]]
+    }
+}
+
+# Clock leaf fanout
+# Leaves that clock the configuration and fetch decision flops keep two sinks
+# free, so that the band threshold revision's flops join them.
+section "clock leaf fanout" {
+    if {[judge_tree "clock leaf fanout"]} {
+        set tree_nets {}
+        dict for {name record} $clock_nets {
+            if {[dict get $record driver] in {buffer inverter}} {
+                dict set tree_nets $name [dict get $record sinks]
+            }
+        }
+
+        # Add tree cells that no clock reaches
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]] && ![string match clkinv* [$inst getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $tree_nets [$net getName]]} {
+                    continue
+                }
+                set sinks 0
+                foreach sink [$net getITerms] {
+                    incr sinks [$sink isInputSignal]
+                }
+                dict set tree_nets [$net getName] $sinks
+            }
+        }
+        if {![dict size $tree_nets]} {
+            error "no clock buffer or inverter nets found"
+        }
+
+        set largest 0
+        set largest_name ""
+        set over {}
+        dict for {name sinks} $tree_nets {
+            if {$sinks > $largest} {
+                set largest $sinks
+                set largest_name $name
+            }
+            if {$sinks > 8} {
+                lappend over "$name has $sinks sinks"
+            }
+        }
+        foreach line [lrange $over 0 9] {
+            puts "  $line"
+        }
+        result [expr {![llength $over]}] \
+            "clock fanout: [dict size $tree_nets] buffer and inverter nets, largest fanout $largest ($largest_name), limit 8"
+
+        # Collect the leaves of the configuration and fetch decision flops
+        set unit_leaves {}
+        set unclocked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match u_config.* $name] && ![string match u_fetch_ctrl.* $name]} {
+                continue
+            }
+            if {[kind_of [$inst getMaster]] ne "flop"} {
+                continue
+            }
+            set record [clock_net_of [$inst findITerm CLK]]
+            if {![is_tree_leaf $record]} {
+                lappend unclocked $name
+                continue
+            }
+            dict set unit_leaves [[dict get $record net] getName] [list [dict get $record sinks] [dict get $record flops]]
+        }
+        if {![dict size $unit_leaves] && ![llength $unclocked]} {
+            error "no flops found in u_config or u_fetch_ctrl"
+        }
+        foreach name [lrange $unclocked 0 9] {
+            puts "  not on a tree leaf: [string map {\\ ""} $name]"
+        }
+        set largest 0
+        set full {}
+        dict for {name counts} $unit_leaves {
+            lassign $counts sinks flops
+            set largest [expr {max($largest, $sinks)}]
+            if {$sinks > 6} {
+                lappend full "$name has $sinks sinks, $flops of them flops"
+            }
+        }
+        foreach line [lrange $full 0 9] {
+            puts "  $line"
+        }
+        result [expr {![llength $full] && ![llength $unclocked]}] \
+            "config and fetch leaves: [llength $full] of [dict size $unit_leaves] over 6 sinks, largest $largest sinks, [llength $unclocked] [expr {[llength $unclocked] == 1 ? {flop} : {flops}}] off the tree"
+    }
+}
+
+# Follow a scan data input back through buffers to a flop or a scan input port
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && [string match scan*_in* [$bterm getName]]} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        switch [kind_of [$inst getMaster]] {
+            buffer   -
+            inverter { set net [[$inst findITerm A] getNet] }
+            flop     { return [$inst getName] }
+            default  { break }
+        }
+    }
+    return ""
+}
+
+# Follow a flop output forward through buffers to scan data inputs and scan output ports
+proc scan_loads {iterm} {
+    set loads {}
+    set queue [list [$iterm getNet]]
+    for {set step 0} {$step < 20 && [llength $queue]} {incr step} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan*_out* [$bterm getName]]} {
+                lappend loads [$bterm getName]
+            }
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            switch [kind_of [$inst getMaster]] {
+                buffer   { lappend queue [[$inst findITerm X] getNet] }
+                inverter { lappend queue [[$inst findITerm Y] getNet] }
+                flop     { if {[[$load getMTerm] getName] eq "SCD"} { lappend loads [$inst getName]/SCD } }
+            }
+        }
+    }
+    return $loads
+}
+
+# Spare cells
+section "spare cells" {
+    if {[judge_tree "spare cells"]} {
+        set limit 150.0
+        set largest 0.0
+        set flop_total 0
+        set gate_total 0
+        set problems {}
+        foreach unit {u_config u_fetch_ctrl} {
+
+            # Find the unit's flops, their centroid and their clock
+            set x 0.0
+            set y 0.0
+            set count 0
+            set clocks {}
+            foreach inst [$block getInsts] {
+                if {![string match $unit.* [$inst getName]] || [kind_of [$inst getMaster]] ne "flop"} {
+                    continue
+                }
+                lassign [$inst getLocation] flop_x flop_y
+                set x [expr {$x + $flop_x}]
+                set y [expr {$y + $flop_y}]
+                incr count
+                dict set clocks [dict get [clock_net_of [$inst findITerm CLK]] clock] 1
+            }
+            if {!$count} {
+                error "no flops found in $unit"
+            }
+            set x [expr {$x / $count}]
+            set y [expr {$y / $count}]
+            set clocks [dict keys $clocks]
+            set unit_clock [lindex $clocks 0]
+            if {[llength $clocks] != 1 || $unit_clock eq ""} {
+                set names [lmap clock $clocks {expr {$clock eq "" ? "no clock" : $clock}}]
+                lappend problems "$unit flops are clocked from [join $names { and }]"
+            }
+
+            # Judge each spare cell
+            set flops 0
+            set gates 0
+            set unit_largest 0.0
+            set farthest ""
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {[regexp "^${unit}_spare_flop_\[0-9\]+\$" $name]} {
+                    incr flops
+                    set record [clock_net_of [$inst findITerm CLK]]
+                    if {![is_tree_leaf $record]} {
+                        lappend problems "$name CLK is not on a clock leaf"
+                    } elseif {[dict get $record clock] ne $unit_clock} {
+                        lappend problems "$name is clocked from [dict get $record clock], its unit from $unit_clock"
+                    }
+                    set scan_in [scan_source [$inst findITerm SCD]]
+                    if {$scan_in eq ""} {
+                        lappend problems "$name SCD is not driven by a flop or scan input"
+                    }
+                    set scan_out [scan_loads [$inst findITerm Q]]
+                    if {![llength $scan_out]} {
+                        lappend problems "$name Q drives no SCD or scan output"
+                    }
+                } elseif {[regexp "^${unit}_spare_\[a-z0-9\]+_\[0-9\]+\$" $name]} {
+                    incr gates
+                } else {
+                    continue
+                }
+                lassign [$inst getLocation] cell_x cell_y
+                set distance [expr {(abs($cell_x - $x) + abs($cell_y - $y)) / $dbu}]
+                if {$distance > $unit_largest} {
+                    set unit_largest $distance
+                    set farthest $name
+                }
+                if {$distance > $limit} {
+                    lappend problems [format "%s is %.1f um from the flops of %s" $name $distance $unit]
+                }
+            }
+            if {$flops < 6 || $gates < 20} {
+                lappend problems "$unit has $flops spare flops and $gates spare gates"
+            }
+            puts [format "  %-13s %2d spare flops, %2d spare gates, %4d flops on %s, farthest %.1f um (%s)" \
+                $unit $flops $gates $count $unit_clock $unit_largest $farthest]
+            set largest [expr {max($largest, $unit_largest)}]
+            incr flop_total $flops
+            incr gate_total $gates
+        }
+        foreach line [lrange $problems 0 9] {
+            puts "  $line"
+        }
+        if {[llength $problems] > 10} {
+            puts "  and [expr {[llength $problems] - 10}] more"
+        }
+        result [expr {![llength $problems]}] [format \
+            "spare cells: %d flops and %d gates (at least 6 and 20 a unit), largest distance %.1f um, limit %.0f um" \
+            $flop_total $gate_total $largest $limit]
+    }
+}
+
+# SRAM clocks on register leaves
+# The SRAMs are clocked by the ungated clock, so a leaf below a ring entry's
+# or a lane's clock gate fails as well.
+section "SRAM clocks" {
+    if {[judge_tree "SRAM clocks"]} {
+        set srams {}
+        foreach inst [$block getInsts] {
+            if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+                dict set srams [$inst getName] $inst
+            }
+        }
+        set on_leaves 0
+        foreach name [lsort [dict keys $srams]] {
+            set inst [dict get $srams $name]
+            set pin [$inst findITerm A_CLK]
+            if {$pin eq "NULL"} {
+                error "$name has no A_CLK pin"
+            }
+            set record [clock_net_of $pin]
+            set net [dict get $record net]
+            set leaf [expr {$net eq "NULL" ? "unconnected" : [string map {\\ ""} [$net getName]]}]
+            if {[dict get $record clock] eq ""} {
+                set verdict "no clock"
+            } elseif {![is_tree_leaf $record]} {
+                set verdict "no flop on the leaf"
+            } elseif {[dict get $record gate] ne ""} {
+                set verdict "behind clock gate [string map {\\ ""} [dict get $record gate]]"
+            } else {
+                set verdict "register leaf"
+                incr on_leaves
+            }
+            puts [format "  %-32s %-44s %2d sinks, %2d flops, %s" $name $leaf \
+                [dict get $record sinks] [dict get $record flops] $verdict]
+        }
+        result [expr {[dict size $srams] == 8 && $on_leaves == 8}] \
+            "SRAM clocks: $on_leaves of [dict size $srams] SRAMs on an ungated leaf that clocks flops, 8 expected"
+    }
+}
+
 # Pass-through stage count
 # Each pass_in bit is walked forward through buffers and inverters. A flop
 # counts as a stage when the bit enters at D, and scan connections are skipped.

@@ -1,0 +1,7 @@
+revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_loop_to_sram_address_ns,core_clk_wns_ns,core_clk_tns_ns,mem_clk_wns_ns,record
+1,9e300f7,3ebf8e7,placed,rev1,-0.146,2.593,-0.345,-9.60,1.599,place_rev1_rev2.rst
+2,3ebf8e7,3ebf8e7,placed,base,-0.137,3.486,-0.322,-11.99,1.604,place_rev1_rev2.rst
+2,3ebf8e7,d8baae2,clock tree,base,-0.350,3.383,-0.504,-22.07,1.639,cts_rev2.rst
+3,d8baae2,d8baae2,placed,base,0.003,1.645,-0.883,-36.15,1.642,place_rev3_rev4.rst
+3,d8baae2,d8baae2,clock tree,base,0.007,1.596,-1.351,-57.02,1.619,place_rev3_rev4.rst
+4,9f0418e,9f0418e,placed,expA,-0.013,2.507,-0.062,-0.69,1.587,place_rev3_rev4.rst

@@ -42,6 +42,10 @@ floorplan, so the synthesized area is first corrected for scan.
 The count is close to the planned 31,000 cells. The flops are fewer than the
 7,300 first estimated, and the logic is larger.
 
+Revision 4 synthesizes to 34,674 cells without ABC buffers (5,276 flops,
+524,810 um2 of cells), 6.5% more cell area than the first synthesis. It
+adds the registered tag compares and the row register before the lanes.
+
 The plan's growth of 15 to 20% from synthesis to routing is too small for this
 design. Placement alone grew the cell area by 24%: 10,176 repair buffers,
 which the fanout limit of 8 calls for on the enables, resets and scan enable,
@@ -231,11 +235,22 @@ Scan and clock tree
 -------------------
 
 After global placement the scan flops are stitched by location into eight
-``core_clk`` chains of about 574 flops and one ``mem_clk`` chain of 290
-flops. The order is a serpentine over 40 um strips, cut into equal parts, and
-no chain ends on a synchronizer's first stage. The clock tree uses leaves of at
-most six sinks, which keeps room on the ``occ_config`` and ``occ_fetch_ctrl``
-leaves for the band threshold revision.
+``core_clk`` chains of 624 or 625 flops and one ``mem_clk`` chain of 290
+flops (revision 4, with the twelve spare flops). The order is a serpentine over
+40 um strips, cut into equal parts, and no chain ends on a synchronizer's
+first stage.
+
+Six spare scan flops and 22 spare gates (NAND, NOR, inverter, multiplexer,
+AND-OR and XOR) are placed beside the flops of ``occ_config`` and of
+``occ_fetch_ctrl`` before stitching, so the spare flops join the chains and
+the clock tree. Their inputs are tied low.
+
+The clock tree uses leaves of at most six sinks. On the leaves that serve
+``occ_config`` and ``occ_fetch_ctrl`` the tree builder's dummy load is removed,
+so they keep six sinks and room for the band threshold revision. The SRAM
+clock pins are taken off the clock net before the tree is built, since the
+builder would give them a macro tree of their own, and each is then hung on
+the nearest ungated register leaf that serves neither of those two units.
 
 Building and checking
 ---------------------

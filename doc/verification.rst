@@ -150,7 +150,7 @@ Mutants
 
 ``signoff run signoff/anguilla_occ.toml --only mutants`` draws single-bit
 mutants of the RTL as Yosys reads it and runs every bench case on each. On
-revision 3 (commit ``d8baae2``) the benches catch 27 of 30 drawn over all
+revision 4 (commit ``9f0418e``) the benches catch 27 of 30 drawn over all
 modules and 16 of 20 in control logic. The survivors below have no better
 test, for the reason given. Each reason was reached by reasoning on the RTL
 and the model, and none was proved.

@@ -75,6 +75,11 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/route.tcl
+# The stock repair at global route strings rebuffer chains as at the tree,
+# and a sizing repair there stops on EST-0104 after the antenna jumpers. The
+# tree's repair is kept, and the last misses are repaired on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Filling
 # Decap cells break rule M1.b on this kit, so only plain fill is used.

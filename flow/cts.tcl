@@ -87,6 +87,13 @@ estimate_parasitics -placement
 # Repair setup and hold on the real clock arrivals
 repair_timing_helper
 
+# Remove the rebuffer chains and repair again by sizing
+# Repair laid a chain of 45 single buffers into the fetch loop ahead of the
+# window SRAM address select. Hold is repaired again after the removal.
+remove_rebuffer_chains
+repair_timing -setup -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose

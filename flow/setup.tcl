@@ -94,3 +94,39 @@ proc insts_of_master {pattern} {
     }
     return $found
 }
+
+# Return the rebuffer cells that stand in single-fanout chains
+proc rebuffer_chains {} {
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        set after_rebuffer [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+        set before_rebuffer [expr {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]}]
+        if {[llength $loads] == 1 && ($after_rebuffer || $before_rebuffer)} {
+            lappend chain [$inst getName]
+        }
+    }
+    return $chain
+}
+
+# Remove the rebuffer chains
+# Repair strings up to twenty single-fanout buffers in series on side paths,
+# which then lie on the critical paths of the edge detector. remove_buffers
+# with an empty list would strip every buffer, so it is called only with names.
+proc remove_rebuffer_chains {} {
+    set chain [rebuffer_chains]
+    puts "place repair: removing [llength $chain] rebuffer chain cells"
+    if {[llength $chain]} {
+        remove_buffers {*}$chain
+    }
+    estimate_parasitics -placement
+}

@@ -14,7 +14,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route finish ci-place check-floorplan early signoff views report picture clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish ci-place check-floorplan early signoff views report picture clean-flow
 
 all: finish
 
@@ -37,7 +37,16 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-finish: route
+# Timing ECO on the routed database, feeding the finishing stage
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_eco.odb
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc
+
+finish: eco
 	$(ORFS) finish
 
 # CI through global placement, from a clean variant
@@ -93,7 +102,8 @@ views: finish
 # Timing report of a stage's database
 STAGE ?= 3_place
 report:
-	REPORT_ODB=$(RESULTS)/$(STAGE).odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
+	REPORT_ODB=$(RESULTS)/$(STAGE).odb REPORT_SPEF=$(RESULTS)/$(STAGE).spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 		RUN_LOG_NAME_STEM=report_$(STAGE)
 
 # Layout picture of a stage's database

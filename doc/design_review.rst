@@ -34,12 +34,12 @@ in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
      - The stall, the loop's last output, would need about 1 ns of setup at a clock gate's enable, and a ready that was already high could push a beat into a stopped register.
      - serious
      - The stall acts only through D-input enables. Clock gate enables come from registers, and the ingress is outside the stall.
-     - flow run ``place``: the fetch loop's slack in ``runs/``; ``backpressure``
+     - fetch loop slack per revision in ``runs/fetch_loop.csv``; ``backpressure``
    * - 5
      - The clock leaves are built with 8 sinks, so the revision's three new flops would need a new leaf buffer in a frozen tree.
      - serious
-     - Leaves serving ``occ_config`` and ``occ_fetch_ctrl`` are built with at most 6 sinks, with spare scan flops and gates beside them.
-     - flow run ``cts`` (not run yet)
+     - Leaves serving ``occ_config`` and ``occ_fetch_ctrl`` are built with at most 6 sinks (the tree's dummy load is removed from them), with six spare scan flops and 22 spare gates beside each unit.
+     - ``scripts/check_layout.tcl`` clock-tree checks on the tree database, run record ``runs/route_rev4.rst``
    * - 6
      - Two hitting band blocks back to back: the lanes still need block A's rows while block B's pass has begun.
      - serious
@@ -78,8 +78,8 @@ in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
    * - 13
      - Hold repair on the SRAM address pins could pad the loop's net.
      - minor
-     - Hold padding goes ahead of the address multiplexer and at each data input.
-     - flow run ``cts`` (not run yet)
+     - Hold padding goes ahead of the address multiplexer and at each data input. The tree's setup repair laid a chain of 45 single buffers into the loop ahead of the address select, so rebuffer chains are removed after each repair and the loop is repaired by sizing.
+     - fetch loop slack per stage in ``runs/fetch_loop.csv``, run record ``runs/route_rev4.rst``
    * - 14
      - Budget lines missing: loop wire to the far address pins, SRAM read margin, pass-through segments, corridor height for 144 pins.
      - minor

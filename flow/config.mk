@@ -68,18 +68,20 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(OCC_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(OCC_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# The hold margin covers part of sign-off's corner extraction, which scales
+# the nominal capacitance by 0.88 at the fast corner. At 0.1 ns the repair at
+# global route added 700 buffers and the incremental route overflowed.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(OCC_FLOW)/route.tcl
-# The stock repair at global route strings rebuffer chains as at the tree,
-# and a sizing repair there stops on EST-0104 after the antenna jumpers. The
-# tree's repair is kept, and the last misses are repaired on the routed
-# database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The stock repair at global route buffers the long routed nets and repairs
+# hold, but strings rebuffer chains into setup paths as at the tree, so its
+# setup moves are limited to sizing, swapping and cloning.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone
 
 # Filling
 # Decap cells break rule M1.b on this kit, so only plain fill is used.

@@ -85,7 +85,9 @@ source $::env(OCC_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold on the real clock arrivals
-repair_timing_helper
+# The full move list is used here, not the flow's sizing-only sequence.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -match_cell_footprint -verbose
 
 # Remove the rebuffer chains and repair again by sizing
 # Repair laid a chain of 45 single buffers into the fetch loop ahead of the

@@ -10,5 +10,6 @@ add_spare_cells
 # Stitch the scan chains on the global placement
 stitch_scan_chains
 
-# Tie the new buffers to the supplies
+# Tie the new cells to the supplies, then keep the spare gates
 global_connect
+keep_spare_gates

@@ -9,7 +9,13 @@ set ::MODE func
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 source $::env(OCC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+    puts "report: parasitics from [file tail $::env(REPORT_SPEF)]"
+} else {
+    estimate_parasitics -placement
+    puts "report: parasitics estimated from placement"
+}
 puts "report: [file tail $::env(REPORT_ODB)], mode func, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"
 
 # Sum setup slack by clock at the slow corner

@@ -124,9 +124,18 @@ proc rebuffer_chains {} {
 # with an empty list would strip every buffer, so it is called only with names.
 proc remove_rebuffer_chains {} {
     set chain [rebuffer_chains]
-    puts "place repair: removing [llength $chain] rebuffer chain cells"
+    puts "repair: removing [llength $chain] rebuffer chain cells"
     if {[llength $chain]} {
         remove_buffers {*}$chain
     }
     estimate_parasitics -placement
+}
+
+# Remove the rebuffer chains on a routed database, keeping its parasitics
+proc remove_rebuffer_chains_routed {} {
+    set chain [rebuffer_chains]
+    puts "repair: removing [llength $chain] rebuffer chain cells"
+    if {[llength $chain]} {
+        remove_buffers {*}$chain
+    }
 }

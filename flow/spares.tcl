@@ -74,10 +74,19 @@ proc add_spare_cells {} {
                         $iterm connect $tie
                     }
                 }
-                $gate setDoNotTouch 1
                 incr count
             }
         }
         puts "spares: [dict get $plan flops] flops and $count gates beside $unit"
+    }
+}
+
+# Keep the spare gates from repair
+# global_connect skips cells that are dont_touch, so this follows it.
+proc keep_spare_gates {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_spare_* [$inst getName]] && ![string match *_spare_flop_* [$inst getName]] && ![string match *_spare_tie [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
     }
 }

@@ -38,6 +38,12 @@ from = ["core_rst_n", "mem_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls reset directly"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]", "fetch_req_addr[4]", "fetch_req_addr[5]", "res_data[91]"]
+reason = "a window request is aligned to 64 bytes, so its six low address bits are 0, and res_data[91] is reserved and 0"
+
 # Scan is added in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

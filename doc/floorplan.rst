@@ -156,7 +156,7 @@ Their signal pins lie along one long edge, which is the south edge in R0.
      - R0
      - south
    * - ``u_vec_row0`` to ``u_vec_row3``
-     - 87.84, 504.48, 1,111.20, 1,527.84
+     - 83.04, 504.48, 1,111.20, 1,532.64
      - 1,147.52
      - R0
      - south, into the control band
@@ -165,7 +165,9 @@ The lower window halves are flush with the west core edge. The upper halves
 start 80 um east of them, and that gap carries the fetch loop from the control
 band down to the previous-frame address pins. The vector SRAMs are flush with
 the north core edge and leave a gap of 190 um in the middle for the vector
-stream pins and the ingress.
+stream pins and the ingress. The two SRAMs of each vector pair stand 4.8 um
+apart, because abutted SRAMs break the kit's Metal1 and N-well spacing rules
+(M1.b, NW.b1) at their shared edge.
 
 Keep-outs and fences
 --------------------

@@ -22,7 +22,7 @@ set kept {}
 # Note every instance's master and place before the repair
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # Repair setup by sizing on the extracted wires
@@ -39,7 +39,7 @@ report_worst_slack -min
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
@@ -58,6 +58,9 @@ foreach net [dict values $touched] {
 puts "eco: rerouting [dict size $touched] nets"
 
 # Route the touched nets again
+# On the routed databases of this flow the detailed router stops here on
+# diagonal wire pieces (DRT-1010) that it reads from nets of the original
+# route, with or without a repair, so this stage does not finish yet.
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 if {[repair_antennas]} {

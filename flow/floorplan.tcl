@@ -55,10 +55,15 @@ foreach {name x y orient} [list \
 
 # Place the vector SRAMs along the north edge, row slot 0 to 3 from the west
 # The middle gap is left for the vector stream pins and the ingress.
+# Abutted SRAMs break the kit's Metal1 and N-well spacing at their shared
+# edge (M1.b, NW.b1), so the two of each pair stand 4.8 um apart.
 set vector_width 416.64
 set vector_gap 190
-set vector_x0 [expr {$core_x + [snap_site [expr {$core_width / 2 - $vector_gap / 2 - 2 * $vector_width}]]}]
-set vector_x2 [expr {$vector_x0 + [snap_site [expr {2 * $vector_width + $vector_gap}]]}]
+set vector_pair_gap 4.8
+set vector_x0 [expr {$core_x + [snap_site [expr {$core_width / 2 - $vector_gap / 2 - 2 * $vector_width - $vector_pair_gap}]]}]
+set vector_x1 [expr {$vector_x0 + $vector_width + $vector_pair_gap}]
+set vector_x2 [expr {$vector_x1 + [snap_site [expr {$vector_width + $vector_gap}]]}]
+set vector_x3 [expr {$vector_x2 + $vector_width + $vector_pair_gap}]
 set vector_macros {}
 foreach macro [insts_of_master RM_IHPSG13_1P_256x32_c2_bm_bist] {
     lappend vector_macros [list [$macro getName] $macro]
@@ -67,7 +72,7 @@ set vector_macros [lmap pair [lsort -dictionary -index 0 $vector_macros] {lindex
 if {[llength $vector_macros] != 4} {
     error "floorplan: expected 4 vector SRAMs, found [llength $vector_macros]"
 }
-foreach macro $vector_macros x [list $vector_x0 [expr {$vector_x0 + $vector_width}] $vector_x2 [expr {$vector_x2 + $vector_width}]] {
+foreach macro $vector_macros x [list $vector_x0 $vector_x1 $vector_x2 $vector_x3] {
     $macro setOrient R0
     $macro setLocation [to_dbu $x] [to_dbu $vector_y]
     $macro setPlacementStatus FIRM
@@ -174,4 +179,4 @@ place_pin_group west $control_pins $control_y0 $vector_y
 
 # Pins of the vector stream, in the gap of the vector row
 set vector_pins [concat [bits vec_data 36] vec_valid vec_ready]
-place_pin_group north $vector_pins [expr {$vector_x0 + 2 * $vector_width}] $vector_x2
+place_pin_group north $vector_pins [expr {$vector_x1 + $vector_width}] $vector_x2

@@ -37,17 +37,13 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# Timing ECO on the routed database, feeding the finishing stage
-eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/5_eco.odb
-
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_eco.sdc $(RESULTS)/5_route.sdc
-
-finish: eco
+finish: route
 	$(ORFS) finish
+
+# Timing ECO on the routed database, written as 5_eco.odb
+# It is not part of finish yet, since its detailed route stops on DRT-1010.
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # CI through global placement, from a clean variant
 CI_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/ci

@@ -47,7 +47,7 @@ proc replace_scan_flops {} {
 
     # Refuse any register left without a scan twin
     set plain [insts_of_master sg13g2_df*]
-    foreach pattern {sg13g2_dl* sg13g2_sdfbbp*} {
+    foreach pattern {sg13g2_dl[hl]* sg13g2_sdfbbp*} {
         lappend plain {*}[insts_of_master $pattern]
     }
     if {[llength $plain]} {

@@ -90,13 +90,14 @@ proc clock_port_of {iterm} {
 }
 
 # Collect the scan flops and refuse plain registers
+# Latches are sg13g2_dlh* and sg13g2_dll*; the delay cells sg13g2_dlygate* are not registers.
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[kind_of $master] eq "scan_flop"} {
         lappend scan_flops $inst
-    } elseif {[string match sg13g2_df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+    } elseif {[string match sg13g2_df* [$master getName]] || [string match {sg13g2_dl[hl]*} [$master getName]]} {
         lappend plain $inst
     }
 }

@@ -447,3 +447,17 @@ A later revision adds the 3-bit ``band_threshold``. The base keeps room for it:
 the packet field is reserved, the fetch loop keeps margin for one more term,
 the clock leaves that serve ``occ_config`` and ``occ_fetch_ctrl`` have at most
 six sinks, and spare gates and spare scan flops sit beside them.
+
+RTL freeze
+----------
+
+The RTL is frozen at revision 4 (commit ``9f0418e``). A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+Revision 4 routes to 48,857 cells of 800,430 um2, fill and SRAMs left out
+(run record ``runs/route_rev4.rst``). With the SRAMs' 570,676 um2 this gives
+54.8% of the present core. At 52% utilization and 1.6:1 the same area needs a
+core of 2,054.40 x 1,285.20 um (4,280 sites, 340 rows), and with the present
+margins a die of 2,085.12 x 1,315.44 um. The next layout pass uses that
+outline.

@@ -6,3 +6,4 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 3,d8baae2,d8baae2,clock tree,base,0.007,1.596,-1.351,-57.02,1.619,place_rev3_rev4.rst
 4,9f0418e,9f0418e,placed,expA,-0.013,2.507,-0.062,-0.69,1.587,place_rev3_rev4.rst
 4,9f0418e,b0afcf8,clock tree,base,0.009,2.394,-0.145,-2.99,1.635,route_rev4.rst
+4,9f0418e,73bade3,routed (OpenRCX),base,-0.727,0.899,-0.868,-54.87,1.464,route_rev4.rst

@@ -145,6 +145,16 @@ come from the routed database itself. The block was finished without the ECO.
      - 2.90%
      - 3.03%
 
+Sign-off of this pass (``build/signoff/full2`` with every group, and
+``build/signoff/full3`` with every group but DRC and ``--record``, which wrote
+``runs/signoff.csv``) passed 23 groups, among them LVS, equivalence, both
+gate-level simulations, crossings, constraints, routing and antenna, with a
+power of 58.7 mW on the workload. DRC's finished rule groups found 202 M1.b
+and 4 NW.b1 faults where the two SRAMs of each vector pair abut; two rule
+groups of the deck had not ended after more than an hour on one core each.
+``make scan-flush`` and ``make check-layout`` pass on the final database
+(utilization 54.7%, port-register skew at most 0.371 ns).
+
 The worst setup paths still run from the ring read select to the aligned row
 register in the window channel::
 

@@ -73,9 +73,25 @@ growth of 1.30:
      - 2,032.32 x 1,281.42 um
 
 The margins hold the pin escapes and are a whole number of sites and rows, so
-the core origin (15.36, 15.12) stays on the cell grid. ``DIE_AREA`` and
-``CORE_AREA`` in ``flow/config.mk`` carry these figures. If a later synthesis
-moves the cell area by more than a few percent, you redo this table and those
+the core origin (15.36, 15.12) stays on the cell grid.
+
+Revision 4 routed to 800,430 um2 of cells in that core, 54.7% with the SRAMs
+(``runs/route_rev4.rst``), so the outline was redone from the routed area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - routed cells and SRAMs
+     - 1,371,106 um2
+   * - core at 52% and 1.6:1, on the site and row grid (4,280 sites, 340 rows)
+     - 2,054.40 x 1,285.20 um
+   * - die, with the same margins
+     - 2,085.12 x 1,315.44 um
+
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` carry these figures. If
+the cell area moves by more than a few percent, you redo this table and those
 two settings.
 
 Bands
@@ -102,22 +118,22 @@ the window channel and the control band, on the row grid.
      - 118.78
    * - window channel
      - 251.08
-     - 631.26
-     - 380.18
+     - 650.16
+     - 399.08
    * - next-frame SRAM row
-     - 631.26
-     - 750.04
+     - 650.16
+     - 768.94
      - 118.78
    * - control band
-     - 750.04
-     - 1,132.40
-     - 382.36
+     - 768.94
+     - 1,166.42
+     - 397.48
    * - vector SRAM row
-     - 1,132.40
-     - 1,251.18
+     - 1,166.42
+     - 1,285.20
      - 118.78
 
-The east column beside the window SRAMs is 353 um wide and holds the result
+The east column beside the window SRAMs is 405 um wide and holds the result
 queue. It is narrower than the 430 um first planned, because the core is
 smaller than the first estimate while the window rows keep their length.
 
@@ -147,17 +163,17 @@ Their signal pins lie along one long edge, which is the south edge in R0.
      - north
    * - ``u_win_next_lo``
      - 15.36
-     - 646.38
+     - 665.28
      - R0
      - south, into the channel
    * - ``u_win_next_hi``
      - 879.84
-     - 646.38
+     - 665.28
      - R0
      - south
    * - ``u_vec_row0`` to ``u_vec_row3``
-     - 83.04, 504.48, 1,111.20, 1,532.64
-     - 1,147.52
+     - 109.44, 530.88, 1,137.60, 1,559.04
+     - 1,181.54
      - R0
      - south, into the control band
 

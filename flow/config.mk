@@ -41,9 +41,10 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# Outline and core from the first synthesis, derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 2032.32 1281.42
-export CORE_AREA = 15.36 15.12 2016.96 1266.3
+# Outline and core from revision 4's routed area at 52%, derived in
+# doc/floorplan.rst.
+export DIE_AREA = 0 0 2085.12 1315.44
+export CORE_AREA = 15.36 15.12 2069.76 1300.32
 export MAKE_TRACKS = $(OCC_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(OCC_FLOW)/floorplan.tcl
 export PDN_TCL = $(OCC_FLOW)/pdn.tcl

@@ -34,9 +34,9 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - revision 3's candidate magnitudes dropped, revision 4 kept
    * - :doc:`route_rev4`
      - ``9f0418e``
-     - ``455d20e``, ``73bade3``
-     - GDS and full sign-off, two passes
-     - -3.346, -1.457 ns at sign-off
+     - ``455d20e``, ``73bade3``, ``6e12b05`` with the 52% outline
+     - GDS and full sign-off, three passes
+     - -3.346, -1.457, -1.537 ns at sign-off
      - rebuffer chains removed after the tree, sizing repair at global route, hold margin 0.05 ns, vector SRAM pairs apart, the 52% outline
 
 Figures at placement and after the tree are from ``make report`` on

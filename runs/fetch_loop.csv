@@ -7,3 +7,4 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 4,9f0418e,9f0418e,placed,expA,-0.013,2.507,-0.062,-0.69,1.587,place_rev3_rev4.rst
 4,9f0418e,b0afcf8,clock tree,base,0.009,2.394,-0.145,-2.99,1.635,route_rev4.rst
 4,9f0418e,73bade3,routed (OpenRCX),base,-0.727,0.899,-0.868,-54.87,1.464,route_rev4.rst
+4,9f0418e,6e12b05 (52% outline),routed (OpenRCX),base,-0.413,1.067,-0.928,-89.76,1.413,route_rev4.rst

@@ -1,10 +1,11 @@
 Routing and sign-off of revision 4
 ==================================
 
-Revision 4 (commit ``9f0418e``) was taken from its placed database (see
-:doc:`place_rev3_rev4`) through the clock tree, global and detailed routing
-and finishing in variant ``base``, and signed off with
-``signoff run signoff/anguilla_occ.toml``. Two passes were made.
+Revision 4 (commit ``9f0418e``) was taken through the clock tree, global and
+detailed routing and finishing, and signed off with
+``signoff run signoff/anguilla_occ.toml``. Three passes were made: two from
+the placed database of :doc:`place_rev3_rev4` on the first synthesis'
+outline, and a third from synthesis on the outline redone for 52%.
 
 Clock tree
 ----------
@@ -174,3 +175,61 @@ Open after this pass
 - DRC of the abutted vector SRAM pairs, fixed in ``flow/floorplan.tcl`` after
   this pass.
 - The outline: this pass keeps the first synthesis' outline, at 54.8%.
+
+Third pass
+----------
+
+The flow of commit ``6e12b05`` with the outline of :doc:`../doc/floorplan` (commit ``5fe16e2``)
+(core 2,054.40 x 1,285.20 um), the vector SRAM pairs 4.8 um apart and the
+spare gates' supplies connected, from synthesis to GDS in 56 minutes on eight
+threads. Sign-off with every group but DRC and ``--record`` wrote
+``runs/signoff.csv``, and DRC ran on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - third pass
+   * - core_clk setup at sign-off, slow corner
+     - -1.457 ns, 432 endpoints, TNS -195.8 ns
+     - -1.537 ns, 464 endpoints, TNS -247.2 ns
+   * - worst hold at sign-off, fast corner
+     - -0.024 ns, 6 endpoints
+     - -0.043 ns, 5 endpoints (scan inputs of ring entries)
+   * - slew and capacitance, slow corner
+     - 55 and 50 pins over
+     - 64 and 32 pins over
+   * - clock slew, typical corner
+     - 269 ps on 10 pins
+     - 358 ps on 5 pins
+   * - grid
+     - 88 spare-gate supply pins on no net
+     - pass
+   * - IR drop at sign-off
+     - not computed
+     - 0.23%
+   * - utilization
+     - 54.7%
+     - 51.8% (798,115 um2 of cells)
+   * - fetch loop to registers, to SRAM addresses (OpenRCX)
+     - -0.727 ns, 0.899 ns
+     - -0.413 ns, 1.067 ns
+   * - power on the workload
+     - 58.7 mW
+     - 58.9 mW
+   * - DRC
+     - 202 M1.b and 4 NW.b1
+     - not finished when this record was written
+
+LVS, equivalence, both gate-level simulations, crossings, constraints,
+routing, antenna, grid and IR pass, and ``make check-layout`` passes on the
+final database. Setup is 80 ps worse than in the second pass on the larger
+core, and the worst paths are the same ring-select paths::
+
+    u_win_align.ring_read[0]$_DFFE_PP_/Q to u_win_align.aligned_row[65]$_DFF_P_/D  -1.5373 ns
+
+.. image:: images/route_rev4_pass3.png
+   :width: 600
+
+The README's figures come from this pass.

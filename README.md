@@ -13,9 +13,10 @@ at 133 MHz, with eight SRAM macros, full scan and clock gating.
 
 ## Targets and results
 
-The figures below come from the layout that the flow of commit `73bade3`
-built from RTL revision 4 (commit `9f0418e`) in variant `base` (run record
-`runs/route_rev4.rst`, second pass). They were signed off with
+The figures below come from the layout that the flow of commit `6e12b05`,
+with the outline in `flow/config.mk` since commit `5fe16e2`, built from RTL
+revision 4 (commit `9f0418e`) in variant `base` (run record
+`runs/route_rev4.rst`, third pass). They were signed off with
 `signoff run signoff/anguilla_occ.toml`, every group but DRC with `--record`
 into `runs/signoff.csv`, and DRC in a run of its own. The bench figure and the
 function checks come from the same runs. Setup and hold are at sign-off's slow, typical and
@@ -25,22 +26,22 @@ fast corners with 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty.
 |---|---|---|---|
 | throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | met |
 | function | traces equal to the model, cycle for cycle | 12 of 12 bench cases, gate-level 24 of 24 runs on both netlists | met |
-| core_clk setup, 133 MHz, slow corner | slack at least 0 | -1.457 ns, 432 of 11,046 endpoints | open |
-| mem_clk setup, 150 MHz, slow corner | slack at least 0 | +1.353 ns | met |
-| shift mode, 25 MHz | slack at least 0 | setup met, hold -0.024 ns on 6 spare-flop scan inputs | open |
-| hold, every corner | slack at least 0 | -0.024 ns at the fast corner, 6 endpoints | open |
+| core_clk setup, 133 MHz, slow corner | slack at least 0 | -1.537 ns, 464 of 11,046 endpoints | open |
+| mem_clk setup, 150 MHz, slow corner | slack at least 0 | met (+1.413 ns on OpenRCX parasitics) | met |
+| shift mode, 25 MHz | slack at least 0 | setup met, hold -0.043 ns on 5 ring-entry scan inputs | open |
+| hold, every corner | slack at least 0 | -0.043 ns at the fast corner, 5 endpoints | open |
 | port budgets (north 3.4, west 3.8/3.0, east 3.0, pass-through 3.3/3.0 ns) | constrained from the mean clock arrival | all ports constrained and checked (`constrained`, `sdc`) | met |
 | pass-through | exactly two `mem_clk` stages | 144 of 144 bits (`scripts/check_layout.tcl`) | met |
-| outline | 1.6:1, long side east-west | core 2,001.60 x 1,251.18 um (1.600:1) | met |
-| utilization | 52% | 54.7% (cells 800,430 um2, SRAMs 570,676 um2) | open |
+| outline | 1.6:1, long side east-west | core 2,054.40 x 1,285.20 um (1.599:1), die 2,085.12 x 1,315.44 um | met |
+| utilization | 52% | 51.8% (cells 798,115 um2, SRAMs 570,676 um2) | met |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; grid on TopMetal1 with Metal5 straps over the SRAMs; `routing` passes | met |
-| static IR drop | at most 3% per rail | not computed by sign-off (spare gates without supply); the flow's own estimate 3.03% | open |
-| slew and capacitance limits | within Liberty | 55 pins over slew, 50 over capacitance at the slow corner | open |
-| clock slew | at most 150 ps at the typical corner | 269 ps on 10 flops behind one ring-entry gate | open |
-| size | about 31,000 cells | 34,674 synthesized without ABC buffers, 48,857 placed and routed | reported |
+| static IR drop | at most 3% per rail | 0.23% | met |
+| slew and capacitance limits | within Liberty | 64 pins over slew, 32 over capacitance at the slow corner | open |
+| clock slew | at most 150 ps at the typical corner | 358 ps on 5 flops behind one ring-entry gate | open |
+| size | about 31,000 cells | 34,674 synthesized without ABC buffers, 48,586 placed and routed | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | 624/625 and 290 flops, flushed in simulation | met |
 | LVS | clean | clean | met |
-| DRC | clean | 202 M1.b and 4 NW.b1 where the vector SRAM pairs abut; two of the kit's eight rule groups had not ended when this was written | open |
+| DRC | clean | not finished for this layout when this was written; the second pass showed 202 M1.b and 4 NW.b1 where the vector SRAM pairs abutted, which this layout separates | open |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | met |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | met |
 
@@ -49,31 +50,27 @@ fast corners with 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty.
 RTL is frozen at revision 4 (`doc/plan.rst`, RTL freeze). Closed: the
 function, the bench and model, coverage, mutants, the gate-level simulations,
 equivalence, LVS, the clock-domain crossings, constraints, the pass-through,
-the scan chains, and the fetch loop at placement and after the tree
+the scan chains, the power grid with 0.23% static IR drop, utilization
+(51.8%), and the fetch loop at placement and after the tree
 (`runs/fetch_loop.csv`).
 
 Open, each with its row in `signoff/pending`:
 
-- **Setup on core_clk** (-1.457 ns). The worst paths run from the ring read
+- **Setup on core_clk** (-1.537 ns). The worst paths run from the ring read
   select through the six-entry row ring and the alignment shift into the
   aligned-row register, across the window channel. Three attempts have
   improved it (revisions 2 and 4 of the RTL, setup repair with the rebuffer
   chains removed, and repair at global route), and a timing ECO on the routed
   database is scripted (`make eco`) but its detailed route stops on
   diagonal wire pieces that the router reads from the routed database
-  (DRT-1010). The fetch loop itself reads -0.727 ns after routing.
-- **Hold** on six spare-flop scan inputs (-0.024 ns at the fast corner).
+  (DRT-1010). The fetch loop itself reads -0.413 ns after routing.
+- **Hold** on five ring-entry scan inputs (-0.043 ns at the fast corner).
 - **Slew, capacitance and clock slew**: SRAM outputs whose capture flops
   were placed away from the pins, and one gated ring-entry clock.
-- **Grid and IR**: the spare gates' supply pins are on no net in this
-  layout, which also stops the IR check; the flow now connects them
-  (`flow/spares.tcl`).
-- **DRC**: the abutted vector SRAM pairs break M1.b and NW.b1; the floorplan
-  now leaves 4.8 um between them. Two rule groups of the deck run for more
-  than two hours on one core each at this die size and had not ended.
-- **Utilization**: the layout keeps the outline of the first synthesis. The
-  outline for 52% at 1.6:1 is derived in `doc/plan.rst` and used by the next
-  layout pass.
+- **DRC**: the run on this layout had not finished when this was written.
+  Two rule groups of the deck run for more than two hours on one core each
+  at this die size. The faults found in the second pass (M1.b and NW.b1 at
+  the abutted vector SRAM pairs) are removed from the floorplan.
 - The functional ECO (the band threshold revision) is not started.
 
 ## Tools you need

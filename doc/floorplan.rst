@@ -309,7 +309,9 @@ these targets:
      - core aspect 1.6 within 0.02, long side east-west
    * - utilization
      - cell and macro area over the core at 52% within 3 points; before the
-       clock tree the cell area counts 5% more
+       clock tree the cell area counts 25% more after global placement and
+       15% more after the placement repair, the growth measured to routing
+       in the third pass of ``runs/route_rev4.rst``
    * - macros
      - previous-frame pair MX, others R0, lower halves flush west, vector SRAMs
        flush north, no row within 10 um of any SRAM, two partial blockages

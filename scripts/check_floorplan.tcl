@@ -41,11 +41,14 @@ puts "outline"
 result [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f (1.6 +- 0.02)" [um [$core dx]] [um [$core dy]] $aspect]
 
 # Utilization: cell and macro area over the core, 52 +- 3 %
-# Before the clock tree the cell area is grown by the 5 % that the tree and
-# its repair add, so that a placed database is judged against the final target.
+# Before the clock tree the cell area is grown to its routed size, so that a
+# placed database is judged against the final target. The third routed pass
+# of revision 4 grew by 1.25 from global placement and by 1.15 from the
+# repaired placement (runs/route_rev4.rst).
 set cell_area 0.0
 set macro_area 0.0
 set tree_built 0
+set repaired 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -56,9 +59,12 @@ foreach inst [$block getInsts] {
         if {[string match clkbuf* [$inst getName]]} {
             set tree_built 1
         }
+        if {[string match rebuffer* [$inst getName]]} {
+            set repaired 1
+        }
     }
 }
-set growth [expr {$tree_built ? 1.0 : 1.05}]
+set growth [expr {$tree_built ? 1.0 : ($repaired ? 1.15 : 1.25)}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
 puts "utilization"

@@ -220,7 +220,7 @@ threads. Sign-off with every group but DRC and ``--record`` wrote
      - 58.9 mW
    * - DRC
      - 202 M1.b and 4 NW.b1
-     - not finished when this record was written
+     - front, wells and extra rule groups 1, 2, 3 and 5 clean; back (Metal1) and extra groups 0 and 4 not finished when this record was written
 
 LVS, equivalence, both gate-level simulations, crossings, constraints,
 routing, antenna, grid and IR pass, and ``make check-layout`` passes on the

@@ -41,7 +41,7 @@ fast corners with 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty.
 | size | about 31,000 cells | 34,674 synthesized without ABC buffers, 48,586 placed and routed | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | 624/625 and 290 flops, flushed in simulation | met |
 | LVS | clean | clean | met |
-| DRC | clean | not finished for this layout when this was written; the second pass showed 202 M1.b and 4 NW.b1 where the vector SRAM pairs abutted, which this layout separates | open |
+| DRC | clean | six of the deck's nine rule groups clean (N-well among them); the Metal1 group and the two longest had not finished when this was written | open |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | met |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | met |
 
@@ -67,10 +67,11 @@ Open, each with its row in `signoff/pending`:
 - **Hold** on five ring-entry scan inputs (-0.043 ns at the fast corner).
 - **Slew, capacitance and clock slew**: SRAM outputs whose capture flops
   were placed away from the pins, and one gated ring-entry clock.
-- **DRC**: the run on this layout had not finished when this was written.
-  Two rule groups of the deck run for more than two hours on one core each
-  at this die size. The faults found in the second pass (M1.b and NW.b1 at
-  the abutted vector SRAM pairs) are removed from the floorplan.
+- **DRC**: on this layout six of the deck's nine rule groups came out clean,
+  among them the N-well group that failed in the second pass. The Metal1
+  group, which held the second pass's 202 M1.b faults at the abutted vector
+  SRAM pairs, and two groups that run for over two hours on one core each had
+  not finished when this was written.
 - The functional ECO (the band threshold revision) is not started.
 
 ## Tools you need

@@ -72,19 +72,32 @@ module occ_win_align (
     genvar entry;
     generate
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : rows
-            wire        entry_clk;
+            wire        prev_clk;
+            wire        next_clk;
             reg [127:0] prev_row;
             reg [127:0] next_row;
 
-            occ_clock_gate u_gate (
+            // Gate each frame's half apart, so that each gate sits with its
+            // own 128 registers beside that frame's SRAM pair.
+            occ_clock_gate u_prev_gate (
                 .clk         (clk),
                 .enable      (ring_write[entry]),
                 .test_enable (test_enable),
-                .gated_clk   (entry_clk)
+                .gated_clk   (prev_clk)
             );
 
-            always @(posedge entry_clk) begin
+            occ_clock_gate u_next_gate (
+                .clk         (clk),
+                .enable      (ring_write[entry]),
+                .test_enable (test_enable),
+                .gated_clk   (next_clk)
+            );
+
+            always @(posedge prev_clk) begin
                 prev_row <= prev_capture;
+            end
+
+            always @(posedge next_clk) begin
                 next_row <= next_capture;
             end
 
@@ -138,28 +151,57 @@ module occ_win_align (
     // Lane copies of the block
     reg [2:0]  lane_normal;
     reg [5:0]  lane_width;
-    reg [19:0] lane_x;
-    reg [11:0] ring_read;
+    reg [19:0] lane_shift;
 
+    // Add the clamp offset at lane load, so the shift amount is a register
+    // for the whole block.
     always @(posedge clk) begin
         if (lane_load) begin
             lane_normal <= block_normal;
             lane_width <= block_width;
-            lane_x <= block_x;
+            lane_shift <= {block_x[19:15] + 5'd9, block_x[14:10] + 5'd9, block_x[9:5] + 5'd9, block_x[4:0] + 5'd9};
         end
     end
 
-    // Read pass row y + r - 1, counted modulo the ring
+    // Read pass row y + r - 1, counted modulo the ring, as one-hot slots
+    reg [4*ENTRIES-1:0] ring_read;
+
     genvar patch;
     generate
         for (patch = 0; patch < 4; patch = patch + 1) begin : reads
+            wire [2:0] first_slot = block_y[3*patch +: 3] - 3'd1;
+            wire [ENTRIES-1:0] slot = ring_read[ENTRIES*patch +: ENTRIES];
+
             always @(posedge clk) begin
                 if (lane_load)
-                    ring_read[3*patch +: 3] <= block_y[3*patch +: 3] - 3'd1;
-                else if (lane_run && ring_read[3*patch +: 3] == ENTRIES - 1)
-                    ring_read[3*patch +: 3] <= 3'd0;
+                    ring_read[ENTRIES*patch +: ENTRIES] <= {{ENTRIES-1{1'b0}}, 1'b1} << first_slot;
                 else if (lane_run)
-                    ring_read[3*patch +: 3] <= ring_read[3*patch +: 3] + 3'd1;
+                    ring_read[ENTRIES*patch +: ENTRIES] <= {slot[ENTRIES-2:0], slot[ENTRIES-1]};
+            end
+        end
+    endgenerate
+
+    // Select each patch's ring entry and register it
+    // The ring select and the column shift did not fit in one cycle
+    // together, so the selected rows are registered and shifted a cycle
+    // later.
+    reg [4*128-1:0] selected_row;
+
+    generate
+        for (patch = 0; patch < 4; patch = patch + 1) begin : selects
+            wire [ENTRIES*128-1:0] buffer = (patch < 2) ? prev_buffer : next_buffer;
+            wire [ENTRIES-1:0]     slot = ring_read[ENTRIES*patch +: ENTRIES];
+            reg [127:0]            row;
+            integer                index;
+
+            always @(*) begin
+                row = 128'd0;
+                for (index = 0; index < ENTRIES; index = index + 1)
+                    row = row | (buffer[128*index +: 128] & {128{slot[index]}});
+            end
+
+            always @(posedge clk) begin
+                selected_row[128*patch +: 128] <= row;
             end
         end
     endgenerate
@@ -172,9 +214,8 @@ module occ_win_align (
 
     generate
         for (patch = 0; patch < 4; patch = patch + 1) begin : patches
-            wire [2:0]   slot = ring_read[3*patch +: 3];
-            wire [127:0] row = (patch < 2) ? prev_buffer[128*slot +: 128] : next_buffer[128*slot +: 128];
-            wire [4:0]   shift = lane_x[5*patch +: 5] + 5'd9;
+            wire [127:0] row = selected_row[128*patch +: 128];
+            wire [4:0]   shift = lane_shift[5*patch +: 5];
             wire [279:0] widened = {{9{row[127:120]}}, row, {10{row[7:0]}}};
 
             assign aligned[80*patch +: 80] = widened[8*shift +: 80];
@@ -182,9 +223,11 @@ module occ_win_align (
     endgenerate
 
     // Register the aligned columns
-    // The ring select, the shift and the lane subtraction did not fit in
-    // one cycle, so the lanes and the mask run a cycle behind the reads.
+    // The lanes and the mask run two cycles behind the reads.
     reg [4*80-1:0] aligned_row;
+    reg            lane_run_select;
+    reg            lane_busy_select;
+    reg [3:0]      lane_row_select;
     reg            lane_run_late;
     reg            lane_busy_late;
     reg [3:0]      lane_row_late;
@@ -195,13 +238,19 @@ module occ_win_align (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            lane_run_select <= 1'b0;
+            lane_busy_select <= 1'b0;
+            lane_row_select <= 4'd0;
             lane_run_late <= 1'b0;
             lane_busy_late <= 1'b0;
             lane_row_late <= 4'd0;
         end else begin
-            lane_run_late <= lane_run;
-            lane_busy_late <= lane_busy;
-            lane_row_late <= lane_row;
+            lane_run_select <= lane_run;
+            lane_busy_select <= lane_busy;
+            lane_row_select <= lane_row;
+            lane_run_late <= lane_run_select;
+            lane_busy_late <= lane_busy_select;
+            lane_row_late <= lane_row_select;
         end
     end
 
@@ -263,14 +312,14 @@ module occ_win_align (
             mask <= {lane_source, mask[63:8]};
     end
 
-    // Complete the entry in pass cycle 29, nine cycles after the mask
+    // Complete the entry in pass cycle 29, eight cycles after the mask
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             finish_wait <= 4'd0;
             mask_complete <= 1'b0;
         end else begin
             if (mask_write)
-                finish_wait <= 4'd8;
+                finish_wait <= 4'd7;
             else if (finish_wait != 4'd0)
                 finish_wait <= finish_wait - 4'd1;
 

@@ -136,7 +136,7 @@ bench:
 # Layout checks outside sign-off
 # DB defaults to the base revision's newer of its routed and placed databases.
 
-.PHONY: scan-flush check-layout
+.PHONY: scan-flush check-layout check-pins check-pins-test
 
 LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base
 DB ?= $(firstword $(shell ls -t $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null))
@@ -149,3 +149,12 @@ scan-flush:
 check-layout:
 	@test -n "$(DB)" || { echo "check-layout: no database, run make place or give DB=path"; exit 1; }
 	CHECK_ODB=$(DB) CHECK_SPEF=$(SPEF) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+# Pins against the committed pin table
+check-pins:
+	@test -n "$(DB)" || { echo "check-pins: no database, run make floorplan or give DB=path"; exit 1; }
+	CHECK_ODB=$(DB) openroad -no_init -no_splash -exit scripts/check_pins.tcl
+
+check-pins-test:
+	@test -n "$(DB)" || { echo "check-pins-test: no database, give DB=path"; exit 1; }
+	scripts/check_pins_test.sh $(DB)

@@ -86,6 +86,60 @@ mean clock arrival at the block's registers. Inputs are characterized with a
      - 30% of the period
      - 30% of the period
 
+Pins
+----
+
+Every signal pin is placed from ``flow/pins.txt``, a table kept by hand in
+the repository. The floorplan script places each pin exactly where its line
+says. It stops before placing any pin if a port is missing from the table, a
+line names no port or repeats one, a pin lies off its edge or off its layer's
+track grid, or two pins overlap. The supply pins are not listed, because the
+power grid places them (see `Power`_).
+
+The table has one pin a line, under a header line, and ``#`` starts a
+comment. Pins are listed edge by edge in their order along the edge, from
+south to north on the west and east edges and from west to east on the north
+edge. A bus is listed bit by bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``pin``
+     - port name, with the bit for a bus (``pass_in[0]``)
+   * - ``edge``
+     - ``west``, ``east``, ``north`` or ``south``
+   * - ``layer``
+     - routing layer of the pin shape
+   * - ``position``
+     - centre of the pin along its edge in um, measured from the die origin,
+       on a track of the layer
+   * - ``width``
+     - size along the edge in um
+   * - ``depth``
+     - size into the die from the edge in um
+
+For example, ``core_clk west Metal3 465.36 0.20 0.80`` puts the ``core_clk``
+pin on the west edge with its centre 465.36 um above the south edge of the
+die. Every pin is 0.20 um wide and 0.80 um deep. To move a pin, you edit its
+line and rebuild from the floorplan.
+
+You compare a database with the table as follows:
+
+.. code-block:: sh
+
+   CHECK_ODB=build/flow/results/ihp-sg13g2/anguilla_occ/base/6_final.odb \
+       openroad -no_init -no_splash -exit scripts/check_pins.tcl
+
+``CHECK_PINS`` names another table. The script prints a ``FAIL`` line for
+every difference in edge, layer, position or size and for every pin found on
+one side only, then a summary, and exits with status 1 on any failure. A
+later revision of the block, such as a timing ECO, must pass the same check
+unchanged. ``scripts/check_pins_test.sh`` with a database as its argument
+runs the check on the table and on edited copies of it, each of which must
+fail.
+
 Power
 -----
 

@@ -118,65 +118,28 @@ foreach {name cells fraction} [list pass_stage1 $stage_1 [expr {1.0 / 3}] pass_s
     puts [format "floorplan: %s holds %d flops in %.2f x %.2f um at x %.2f" $name [llength $cells] $width [expr {$corridor_y1 - $corridor_y0}] $x0]
 }
 
-# Place pins along an edge stretch, evenly and in list order
-# An empty name leaves its slot free.
-proc place_pin_group {side names from to} {
-    set die [[ord::get_db_block] getDieArea]
-    if {$side in {west east}} {
-        set layer Metal3
-        set pitch 0.84
-        set size {0.8 0.2}
-    } else {
-        set layer Metal2
-        set pitch 0.96
-        set size {0.2 0.8}
-    }
-    set span [expr {($to - $from) - [llength $names] * $pitch}]
-    if {$span < 0} {
-        error "floorplan: [llength $names] pins do not fit in [expr {$to - $from}] um on the $side edge"
-    }
-    set position [expr {round(($from + $span / 2) / $pitch) * $pitch}]
-    foreach name $names {
-        if {$name eq ""} {
-            set position [expr {$position + $pitch}]
-            continue
-        }
-        switch $side {
-            west  { set location [list 0.4 $position] }
-            east  { set location [list [expr {[to_um [$die xMax]] - 0.4}] $position] }
-            north { set location [list $position [expr {[to_um [$die yMax]] - 0.4}]] }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-        set position [expr {$position + $pitch}]
-    }
+# Read the pin table
+source [file join $::occ_flow pins.tcl]
+set pin_file [file join $::occ_flow pins.txt]
+if {[info exists ::env(OCC_PINS)]} {
+    set pin_file $::env(OCC_PINS)
+}
+set pins [read_pin_table $pin_file]
+puts "floorplan: [llength $pins] pins from $pin_file"
+
+# Stop on any error in the table
+set problems [pin_table_problems $pins]
+foreach problem $problems {
+    puts "floorplan: $problem"
+}
+if {[llength $problems]} {
+    error "floorplan: [llength $problems] problems in $pin_file"
 }
 
-# Expand a bus into its bit names
-proc bits {name width {first 0}} {
-    set names {}
-    for {set bit $first} {$bit < $width} {incr bit} {
-        lappend names "$name\[$bit\]"
-    }
-    return $names
+# Place every pin at its table position
+foreach pin $pins {
+    lassign [pin_box $pin] x0 y0 x1 y1
+    set centre [list [to_um [expr {($x0 + $x1) / 2.0}]] [to_um [expr {($y0 + $y1) / 2.0}]]]
+    set size [list [to_um [expr {$x1 - $x0}]] [to_um [expr {$y1 - $y0}]]]
+    place_pin -pin_name [dict get $pin name] -layer [dict get $pin layer] -location $centre -pin_size $size -force_to_die_boundary
 }
-
-# Pins of the corridor, west in and east out at the same heights
-set corridor_pins [concat [bits pass_in 72] mem_clk mem_rst_n [bits pass_in 144 72]]
-place_pin_group west $corridor_pins $core_y $prev_y
-set corridor_pins [concat [bits pass_out 72] {{} {}} [bits pass_out 144 72]]
-place_pin_group east $corridor_pins $core_y $prev_y
-
-# Pins of the window channel
-set channel_pins [concat [bits fetch_rsp_data 32] fetch_rsp_valid fetch_rsp_ready core_clk core_rst_n [bits fetch_rsp_data 64 32]]
-place_pin_group west $channel_pins $channel_y0 $next_y
-set result_pins [concat [bits res_data 96] res_valid res_ready]
-place_pin_group east $result_pins $channel_y0 $next_y
-
-# Pins of the control band
-set control_pins [concat fetch_req_valid fetch_req_ready [bits fetch_req_addr 24] \
-    test_mode scan_en [bits scan_in 8] [bits scan_out 8] scan_mem_in scan_mem_out]
-place_pin_group west $control_pins $control_y0 $vector_y
-
-# Pins of the vector stream, in the gap of the vector row
-set vector_pins [concat [bits vec_data 36] vec_valid vec_ready]
-place_pin_group north $vector_pins [expr {$vector_x1 + $vector_width}] $vector_x2

@@ -191,7 +191,7 @@ A configuration packet is a single beat of kind 1 and opens a frame.
      - number of the previous input frame, modulo 16; the next frame is ``luma_frame + 1``
    * - ``[26:24]``
      - ``band_threshold``
-     - reserved for the band threshold revision; write 0
+     - bands narrower than this, in pixels, are classified without windows (see `Band threshold revision`_); the base ignores the field
    * - ``[31:27]``
      -
      - reserved, write 0
@@ -283,12 +283,72 @@ Results
      - band width in pixels, 0 to 63; 0 for classes 0 and 1
    * - ``[91]``
      -
-     - 0 (set by the band threshold revision for a block classified without windows)
+     - 0
    * - ``[95:92]``
      - ``luma_frame``
      - the block's ``luma_frame``
 
 Mask bits are 0 outside the band and in blocks of classes 0 and 1.
+
+Band threshold revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
+from the vector edge alone, with no window fetch. The base ships without it,
+and everything in this document holds for both revisions except this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - loaded
+   * - ``band_threshold``
+     - 3
+     - 0
+     - from packet field ``[26:24]``, at the end of the cycle in which the packet is taken
+
+A block of class 2 or 3 whose ``width`` is less than ``band_threshold`` in
+its decision cycle is a narrow band block. It is decided like a block of
+class 0 or 1: it waits on the same conditions, is then taken, and can be
+transferred from cycle ``t + 2``. It reads no window, sends no request and
+starts no pass. It does not count as a band block for the tag clear either,
+so the tags and the ``luma_frame`` of the last band block decided stay as
+they were. A threshold of 0 turns the revision off, and the ports then show
+exactly the base's traces.
+
+The result of a narrow band block holds the ``column``, ``row``, ``class``,
+``normal``, ``width`` and ``luma_frame`` of the base, with these pixels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - pixel
+     - mask bit
+     - meaning
+   * - band pixel
+     - 0
+     - follows the background vector, taken from the previous frame when covering (class 2) and from the next frame when uncovering (class 3)
+   * - any other pixel
+     - 0
+     - outside the band, as in every block
+
+Band pixels lie on the background side of the edge, which is why they follow
+the background vector without a match. Bit 91 stays 0, so you can tell a
+narrow band block from a band block whose pixels all matched the background
+only by its width.
+
+The threshold is not carried with the rows. Each decision uses the value that
+the register holds in its cycle, so a packet counts from the cycle after it is
+taken, also for the blocks of the previous frame that are still in the
+pipeline (up to the three rows that the ingress holds). To apply a threshold
+to exactly one frame, hold its packet back until the previous frame's last
+result has left. A band block that waits in D for a fill is decided anew with
+the threshold of each decision cycle. If a packet raises the threshold above
+its width during the fill, the block is taken without windows at its next
+decision, and the fetched window stays resident under its tag.
 
 Directions
 ~~~~~~~~~~

@@ -66,7 +66,7 @@ Timing follows the register-level rules of the specification:
   cycle, and one head beat taken a cycle,
 - row commit, the ``first`` and ``last`` flags, the packet that marks the
   newest committed row ``last``, and slot release at the end of a row,
-- the four reader phases and the N, E, B and D registers, all held in a cycle
+- the four reader phases and the N, M, E, B and D registers, all held in a cycle
   when D holds a block that the decision does not take,
 - the decision with its wait conditions, the tag clear on a new
   ``luma_frame``, the victim pointers, the request, the 32 return beats and
@@ -181,10 +181,13 @@ Only ``bottom`` reaches window row 67, since a band block there needs a block
 row above 100. It is the longest case, and most of its cycles go to the rows
 above.
 
-Blocks leave the reader four enabled cycles apart and take three steps from N
-to D, so N, E and B never hold a block while D waits, and the goals of
-``stall`` check this. A register of N, E or B that ignored the stall would
-change only data that belongs to no block.
+Blocks leave the reader four enabled cycles apart and take four steps from N
+to D, so while D waits only N can hold a block, the next one, and M, E and B
+hold none. The goals of ``stall`` check this. A data register of M, E or B
+that ignored the stall would change only data that belongs to no block. The
+valid bits must hold, and so must N, which holds the next block: an ``m_valid``
+that ignored the stall would take the block in N twice, and the bench fails
+on it.
 
 The queue cannot be full during a fill, since only a decision adds an entry
 and a decision that misses needs a free entry. The ``backpressure`` case holds

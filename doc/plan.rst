@@ -27,9 +27,9 @@ Units
    * - ``occ_vec_rows``
      - four row slots (one ``occ_sram_256x32`` each) with their descriptors, the row reader and the vector read pointer
    * - ``occ_edge_detect``
-     - 3x3 neighbourhood, discontinuity along four axes, edge normal, foreground and background vectors
+     - 3x3 neighbourhood, discontinuity along four axes, edge normal, foreground and background vectors, projection of their difference onto the normal
    * - ``occ_band_sizer``
-     - projection, class, band width, displacements, window coordinates and start rows
+     - class, band width, displacements, window coordinates and start rows
    * - ``occ_fetch_ctrl``
      - 2 x 16 window tags, tag compare, victim choice, stall, window SRAM addressing, request issue, fill sequencing
    * - ``occ_win_store``
@@ -224,10 +224,18 @@ idle.
 Front end and stall
 ~~~~~~~~~~~~~~~~~~~
 
-After phase 3 the neighbourhood moves through three registers, edge detect
-(E), band sizer (B) and the decision register (D), one step in each enabled
-cycle. With phase 0 in cycle ``t`` and no stall, the block is in D in cycle
-``t + 7``.
+After phase 3 the neighbourhood moves through four registers, the
+neighbourhood magnitudes (M), edge detect (E), band sizer (B) and the decision
+register (D), one step in each enabled cycle. For each axis M holds the
+component magnitudes, the two vectors ordered by match error with the side
+bit, and the projection of their difference onto the normal, which does not
+depend on the side because the normal turns with it. E makes the comparisons,
+picks the axis and selects its vectors, normal and projection. With phase 0 in
+cycle ``t`` and no stall, the block is in D in cycle ``t + 8``.
+
+A block that waits in N takes its east column straight from the vector pin
+flops, so it relies on the vector SRAMs holding their outputs through cycles
+without a read, as the SRAM's no-operation cycle does.
 
 The front end, from the reader's phase to D, is enabled in a cycle unless D
 holds a block that the decision does not take in that cycle. A disabled cycle
@@ -302,12 +310,14 @@ The SADs are built one window row at a time. Each patch stream (previous and
 next frame, foreground and background vector) reads, in pass cycle ``8 + r``
 for ``r`` from 0 to 9, its ring entry for row offset ``y_v + r - 1``, where
 ``y_v = Y_v - m`` lies between 1 and 6, and aligns the ten clamped columns from
-``X_v - 1``. The aligned columns are registered, and the lanes work on them in
-the next cycle, because the ring select, the shift and the subtraction do not
+``X_v - 1``. The selected ring entry is registered in the read cycle, its ten
+columns are aligned and registered in the next, and the lanes work on them in
+the cycle after, because the ring select, the shift and the subtraction do not
 fit in one cycle. Each of the four lanes serves two pixel columns. For each of
-its pixels and both vectors it forms the row's three absolute differences and
-adds them to the two rows before, so pixel row ``py`` is complete in pass cycle
-``11 + py``, one cycle after row offset ``py + 2`` has been read.
+its pixels and both vectors it forms the row's three absolute differences in
+one cycle and adds them to the two rows before in the next, so pixel row
+``py`` is complete in pass cycle ``13 + py``, three cycles after row offset
+``py + 2`` has been read.
 
 Position ``p`` is written at the end of cycle ``p + 2`` and read in cycle
 ``p + 9 - y_v``, between ``p + 3`` and ``p + 8``. Position ``p + 6`` lands in
@@ -316,7 +326,7 @@ next pass, which starts in cycle 16 at the earliest, writes its first row at
 the end of its cycle 2, after this pass's last read in cycle 17.
 
 The mask is written to the block's result queue entry at the end of pass
-cycle 20 and the entry is complete from pass cycle 30. The nine cycles between
+cycle 21 and the entry is complete from pass cycle 30. The eight cycles between
 are margin for the lane pipeline and are not used by the RTL.
 
 Results
@@ -443,21 +453,105 @@ crosses it.
 Band threshold revision
 -----------------------
 
-A later revision adds the 3-bit ``band_threshold``. The base keeps room for it:
-the packet field is reserved, the fetch loop keeps margin for one more term,
+The band threshold revision (``anguilla_occ_eco``) adds the 3-bit
+``band_threshold`` and classifies band blocks narrower than it without
+windows. What it shows at the ports, including each result, is in
+:doc:`interface`. It waits for picture-quality approval, so the base ships
+without it and both revisions are delivered. The base RTL, testbench and flow
+stay as they are, and the revision is a patch on a copy of them.
+
+The base keeps room for it. The packet field is already decoded, and
+``occ_config`` already holds the register, which synthesis removes from the
+base because nothing reads it. The fetch loop keeps margin for one more term,
 the clock leaves that serve ``occ_config`` and ``occ_fetch_ctrl`` have at most
-six sinks, and spare gates and spare scan flops sit beside them.
+six sinks, and spare cells (six scan flops and 22 gates) sit beside each of
+the two units.
+
+Logic
+~~~~~
+
+The revision changes three files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - change
+   * - ``occ_fetch_ctrl``
+     - ``narrow_band = d_width < band_threshold`` clears ``band_block``, the band term of the decision, and ``d_complete = ~band_block`` leaves for the result queue
+   * - ``occ_result``
+     - an entry is complete at the push when ``push_complete`` (``d_complete``) is high, in place of when its class is 0 or 1
+   * - ``anguilla_occ``
+     - the threshold and ``d_width`` go to ``occ_fetch_ctrl``, and ``d_complete`` to ``occ_result``; the top's ports do not change
+
+Both operands of the compare come from registers, so it settles beside the
+tag selection and adds one gate to the loop's band term. With ``band_block``
+low the decision takes the block as it takes a block of class 0 or 1, so the
+window read, the request, the pass start and the tag clear all drop out with
+no further change. The new logic is the three flops of the threshold and
+about a dozen gates. Result bit 91 stays 0. A flag there would need a flop in
+each of the four queue entries and in the output register, in the east
+column, where the base has no spare cells.
+
+A narrow band block takes 4 cycles, as a block outside a band does. On the
+sustained workload with a threshold of 4, 321 of its 816 band blocks are
+narrow, the fetches fall from 906 to 682, and a block takes 16.13 cycles
+instead of 20.58.
+
+Layout change
+~~~~~~~~~~~~~
+
+The revision is made on the frozen routed base. SRAM placement, pins, grid,
+clock tree and pass-through flops stay, and at most 400 cells are added or
+moved. The threshold flops take three spare scan flops beside ``occ_config``,
+which already sit on its clock leaves and a scan chain, and the compare and
+gating take spare gates beside ``occ_fetch_ctrl``. The result must be proved
+equivalent to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - command
+     - what it does
+   * - ``make eco-apply``
+     - copies ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` to ``build/eco`` and applies ``eco/rtl.patch``
+   * - ``make eco-model-test``
+     - runs the model's self-checks on the copy and checks every case folder against the revision's model
+   * - ``make eco-bench``
+     - runs the testbench, coverage and mutants on the patched RTL through ``signoff/anguilla_occ_eco.toml``
+   * - ``make eco-synth``
+     - synthesizes the patched RTL with the base settings in flow variant ``eco``, the reference netlist for equivalence
+
+``signoff/anguilla_occ_eco.toml`` holds the revision to the base's limits,
+keeps ports, pins, outline and clock tree against the base's final database,
+and bounds ``cells_added + cells_moved`` at 400.
 
 RTL freeze
 ----------
 
-The RTL is frozen at revision 4 (commit ``9f0418e``). A later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test,
-named in its commit.
+The RTL is frozen at revision 5. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, named in its commit.
 
-Revision 4 routes to 48,857 cells of 800,430 um2, fill and SRAMs left out
-(run record ``runs/route_rev4.rst``). With the SRAMs' 570,676 um2 this gives
-54.8% of the present core. At 52% utilization and 1.6:1 the same area needs a
-core of 2,054.40 x 1,285.20 um (4,280 sites, 340 rows), and with the present
-margins a die of 2,085.12 x 1,315.44 um. The next layout pass uses that
-outline.
+Revision 5 changed three paths that sign-off and the flow's global route
+reported as structural (run records ``runs/route_rev4.rst`` and
+``runs/route_rev5.rst``):
+
+- The ring select to the aligned-row register missed by 1.537 ns at
+  sign-off. The ring entry is now selected by a registered one-hot slot,
+  copied for every two pixel columns, and registered, and the column shift
+  works from that register and a shift amount registered at lane load.
+- The vector pin flops to the E register missed by 1.58 ns at global route
+  once the read captures stood at the vector SRAM pins. The M stage now
+  registers the magnitudes, the ordered vectors and the projections.
+- The projection and band factor missed by 0.77 ns at global route. The
+  projection is formed per axis in M, so B starts from it.
+
+Each ring entry also got a clock gate per frame half, for the clock slew
+behind the single gate of revision 4.
+
+The outline was set for revision 4 at 52% utilization: a core of 2,054.40 x
+1,285.20 um (4,280 sites, 340 rows) in a die of 2,085.12 x 1,315.44 um. It
+stays for revision 5, whose 1,068 added flops raise the utilization (see
+``doc/floorplan.rst``).

@@ -174,9 +174,74 @@ and the model, and none was proved.
    * - front-end enable stuck at 1 on ``d_next_ty``, ``b_next_bg_y`` and
        ``e_bg_y``
      - Blocks leave the reader four enabled cycles apart, so while D waits
-       the stages before it hold no block. The ``stall`` case asserts this in
-       every stall cycle, and the model confirms it for all twelve cases.
+       M, E and B hold no block. The ``stall`` case asserts this in every
+       stall cycle, and the model confirms it for all twelve cases.
    * - ``change_held`` stuck at 0 (frame change of a block that waits in D)
      - Every tag key holds the block's input frame number, so a block of a new
        frame misses the old frame's tags whether or not they are cleared. Only
        the victim slot differs, which no port shows.
+
+Band threshold revision
+-----------------------
+
+The reference model has a revision switch, ``simulate(case,
+revision="eco")``, whose default is the base. ``model/gen_cases.py`` takes the
+same switch as ``--revision eco``, and ``--cases FILE`` reads the cases from
+another file. The revision's cases are in ``eco/eco_cases.py`` and are written
+to ``tests/cases/eco_*/`` with::
+
+   python3 model/gen_cases.py --revision eco --cases eco/eco_cases.py
+
+Their files name that command in their first line. The revision's
+self-checks are in ``eco/test_eco_model.py``, which ``make eco-apply`` copies
+beside the model in ``build/eco/model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - case
+     - cycles
+     - what it covers
+   * - ``eco_workload``
+     - 54,212
+     - the sustained workload with a threshold of 4: 321 narrow band blocks, 682 fetches in place of 906 and 16.13 cycles per block in place of 20.58, which the generator prints
+   * - ``eco_widths``
+     - 40,737
+     - at thresholds 1, 4 and 7, band widths one below, at and one above the threshold, covering and uncovering along both axes, each frame decided before the next packet; widths 16, 32 and 48 under threshold 7, so that the compare must read every width bit; then every normal under a threshold of 4
+   * - ``eco_change``
+     - 19,985
+     - luma frame 3 with windows, frame 4 all narrow under threshold 7, and frame 3 again, whose first band block hits because the narrow blocks cleared no tag; then thresholds 0, 7 and 2 with each packet straight after the previous frame, so that the end of each frame is decided under the next threshold
+   * - ``eco_reset``
+     - 20,522
+     - a core reset after 10 return beats of a fill, between narrow band blocks under threshold 5, a packet with threshold 3 offered at the first cycle ``vec_ready`` is high again, and a last frame at threshold 0
+
+Every case must reach its goals in ``eco/eco_cases.py``, as the base cases
+must. The self-checks work out by hand a row whose two band blocks have width
+3, counting from the cycle ``d`` of the first decision of block 9. At
+threshold 4 no request is sent and every result leaves as in a row without an
+edge, with a mask of 0. At threshold 3 the trace is the base's. A packet taken
+in cycle ``d - 1`` counts for the decision in cycle ``d``, one taken in cycle
+``d`` does not, and one taken during the fill that follows the miss at ``d``
+lets the decision at ``d + 50`` take the block without windows.
+
+A threshold of 0 must leave every base trace as it is. The revision's model
+reproduces the twelve base folders exactly, which ``make eco-model-test``
+checks with ``--revision eco --check``. The design's own bench holds at most
+twelve runs, so ``signoff/anguilla_occ_eco.toml`` runs the four revision cases
+as the bench and the twelve base cases on the patched RTL as an extra bench.
+The extra runs count in coverage and mutants, and each of those checks fails
+when any run fails with no mutant on. The bench check itself lists only the
+four revision runs.
+
+The register's reset value cannot be seen at the ports. After a core reset
+no frame is open until a packet arrives, and that packet loads the register,
+so no block is ever decided with the value that the reset left.
+
+With the revision's configuration, ``make eco-bench`` draws the mutants from
+the patched RTL. Its draw catches 28 of 30 over all modules and 16 of 20 in
+control logic, and no survivor lies in the new logic. That draw and those of
+``--seed`` 1 to 3 took four different mutants of the new logic (a threshold
+bit inverted, ``band_block`` stuck at 1, one class compare of ``band_block``
+inverted, and the threshold's load enable stuck at 0), and the bench caught
+each of them.

@@ -11,8 +11,8 @@ class Stream:
     def __init__(self):
         self.beats = []
 
-    def packet(self, phase, edge_threshold, height, luma_frame, gap=0):
-        self.beats.append((gap, config_beat(phase, edge_threshold, height, luma_frame)))
+    def packet(self, phase, edge_threshold, height, luma_frame, gap=0, band_threshold=0):
+        self.beats.append((gap, config_beat(phase, edge_threshold, height, luma_frame, band_threshold)))
 
     def rows(self, field, gaps=None):
         for row in field:
@@ -683,13 +683,17 @@ def stall_goals(case, trace):
     differing = [(earlier, later) for earlier, later in pairs
                  if all(value != band_fields(later)[name] for name, value in band_fields(earlier).items())]
 
-    # Collect blocks that wait in D after a miss, with the block in the reader
+    # Collect blocks that wait in D after a miss, with the next block in N or the reader
     missed = {id(block) for _, block, outcome in trace.decisions if outcome.startswith("miss")}
     waiting = set()
     upstream_empty = True
     for _, block, upstream, descriptor, column, _ in trace.stalls:
-        upstream_empty &= not any(upstream)
-        if id(block) in missed and descriptor is not None and column is not None:
+        upstream_empty &= not any(upstream[1:])
+        if id(block) not in missed:
+            continue
+        if upstream[0] is not None:
+            waiting.add((id(block), upstream[0].config, upstream[0].row, upstream[0].column))
+        elif descriptor is not None and column is not None:
             waiting.add((id(block), descriptor.config, descriptor.row, column))
 
     def behind(pair):
@@ -699,11 +703,11 @@ def stall_goals(case, trace):
     crossing = [pair for pair in pairs if pair[0].config != pair[1].config]
     return [
         ("30 consecutive band pairs differ in every field", len(differing) >= 30),
-        ("the earlier block of each waits on a miss while the reader holds the later",
+        ("the earlier block of each waits on a miss while N or the reader holds the later",
          all(behind(pair) for pair in differing)),
         ("band blocks on both sides of a frame change, the earlier waiting on a miss",
          any(behind(pair) for pair in crossing)),
-        ("N, E and B hold no block while D waits", upstream_empty),
+        ("M, E and B hold no block while D waits", upstream_empty),
     ]
 
 

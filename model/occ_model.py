@@ -15,6 +15,7 @@ MASK_COMPLETE = 30
 QUEUE_ENTRIES = 4
 VERTICAL_REACH = 5
 RESET_CYCLES = 2
+REVISIONS = ("base", "eco")
 
 KIND_VECTOR = 0
 KIND_CONFIG = 1
@@ -54,8 +55,8 @@ def vector_beat(vx, vy, err):
     return KIND_VECTOR << 32 | payload
 
 
-def config_beat(phase, edge_threshold, height, luma_frame):
-    payload = phase | edge_threshold << 4 | height << 12 | luma_frame << 20
+def config_beat(phase, edge_threshold, height, luma_frame, band_threshold=0):
+    payload = phase | edge_threshold << 4 | height << 12 | luma_frame << 20 | band_threshold << 24
     return KIND_CONFIG << 32 | payload
 
 
@@ -246,6 +247,7 @@ class Core:
         self.buffer = deque()
         self.frame_open = False
         self.config = None
+        self.band_threshold = 0
         self.row_count = 0
         self.column = 0
         self.fill_slot = 0
@@ -253,11 +255,11 @@ class Core:
         self.words = [[None] * 256 for _ in range(ROW_SLOTS)]
         self.descriptors = [None] * ROW_SLOTS
 
-        # Row reader and front end (N, E, B, D)
+        # Row reader and front end (N, M, E, B, D)
         self.head = 0
         self.reader_column = None
         self.reader_phase = 0
-        self.stages = [None, None, None, None]
+        self.stages = [None, None, None, None, None]
 
         # Window tags
         self.tags = {"previous": [None] * WINDOW_SLOTS, "next": [None] * WINDOW_SLOTS}
@@ -392,8 +394,10 @@ class ModelError(Exception):
     pass
 
 
-def simulate(case, cycle_limit=1_000_000, stuck_limit=5000):
-    """Run a case and return its port traces."""
+def simulate(case, cycle_limit=1_000_000, stuck_limit=5000, revision="base"):
+    """Run a case on one revision of the block and return its port traces."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
     trace = Trace()
     source = Source(case.beats)
     trace.beat_cycles = source.cycles
@@ -419,7 +423,7 @@ def simulate(case, cycle_limit=1_000_000, stuck_limit=5000):
             responder.drop()
             continue
 
-        progress = step(core, cycle, source, responder, case, trace)
+        progress = step(core, cycle, source, responder, case, trace, revision)
         quiet = 0 if progress else quiet + 1
         if source.done and core.idle(cycle) and cycle > last_reset_end:
             trace.last_cycle = cycle
@@ -430,7 +434,7 @@ def simulate(case, cycle_limit=1_000_000, stuck_limit=5000):
     raise ModelError(f"{case.name}: still running at cycle {cycle_limit}")
 
 
-def step(core, cycle, source, responder, case, trace):
+def step(core, cycle, source, responder, case, trace, revision="base"):
     """Advance every register by one core_clk cycle."""
 
     # Sample the handshakes at this edge
@@ -449,7 +453,12 @@ def step(core, cycle, source, responder, case, trace):
         trace.count("queue_held_during_fill")
 
     # Decide the block in D
-    block = core.stages[3]
+    # The band threshold revision takes a band narrower than the threshold
+    # like a block without a band, with a mask of 0.
+    block = core.stages[-1]
+    windowless = (revision == "eco" and block is not None and block.band
+                  and block.width < core.band_threshold)
+    windowed = block is not None and block.band and not windowless
     taken = False
     new_entry = None
     new_request = None
@@ -462,6 +471,11 @@ def step(core, cycle, source, responder, case, trace):
             if full:
                 trace.count("queue_full_waits")
                 block.detail["queue_wait"] = True
+        elif windowless:
+            taken = True
+            block.mask = 0
+            new_entry = Entry(block, cycle + 1)
+            trace.decisions.append((cycle, block, "windowless"))
         elif not block.band:
             taken = True
             new_entry = Entry(block, cycle + 1)
@@ -487,7 +501,7 @@ def step(core, cycle, source, responder, case, trace):
                 trace.decisions.append((cycle, block, "miss next"))
     enabled = block is None or taken
     if not enabled:
-        trace.stalls.append((cycle, block, tuple(core.stages[:3]), core.descriptors[core.head],
+        trace.stalls.append((cycle, block, tuple(core.stages[:-1]), core.descriptors[core.head],
                              core.reader_column, core.reader_phase))
 
     # Run the row reader and move the front end
@@ -519,7 +533,7 @@ def step(core, cycle, source, responder, case, trace):
                     releases.append(core.head)
                 core.head = (core.head + 1) % ROW_SLOTS
                 core.reader_column = None
-        core.stages = [finished] + core.stages[:3]
+        core.stages = [finished] + core.stages[:-1]
 
     # Take the head beat of the skid buffer
     if core.buffer:
@@ -531,6 +545,7 @@ def step(core, cycle, source, responder, case, trace):
             if core.newest_slot is not None and core.descriptors[core.newest_slot] is not None:
                 core.descriptors[core.newest_slot].last = True
             core.config = Config.from_payload(payload)
+            core.band_threshold = payload >> 24 & 7
             core.frame_open = True
             core.row_count = 0
             core.column = 0
@@ -597,12 +612,12 @@ def step(core, cycle, source, responder, case, trace):
     if clear_tags:
         core.tags = {"previous": [None] * WINDOW_SLOTS, "next": [None] * WINDOW_SLOTS}
         core.victims = {"previous": 0, "next": 0}
-    if block is not None and block.band and (taken or new_request):
+    if windowed and (taken or new_request):
         core.last_luma_frame = block.config.luma_frame
     if new_request is not None:
         core.request_valid = True
         core.request = new_request
-    if taken and block.band:
+    if taken and windowed:
         core.pass_start = cycle
 
     # Move the result queue and the output register
@@ -646,12 +661,13 @@ def figure(case, trace):
 
 def statistics(trace):
     """Band share and misses per band block of the decided blocks."""
-    blocks = [block for _, block, outcome in trace.decisions if outcome in ("taken", "hit")]
+    blocks = [block for _, block, outcome in trace.decisions if outcome in ("taken", "hit", "windowless")]
     band = [block for block in blocks if block.band]
     misses = sum(1 for _, _, outcome in trace.decisions if outcome.startswith("miss"))
     return {
         "blocks": len(blocks),
         "band_blocks": len(band),
+        "windowless_blocks": sum(1 for _, _, outcome in trace.decisions if outcome == "windowless"),
         "band_share": len(band) / len(blocks) if blocks else 0.0,
         "misses": misses,
         "misses_per_band_block": misses / len(band) if band else 0.0,

@@ -82,34 +82,34 @@ class Timing(unittest.TestCase):
     def test_plain_row(self):
         # vec_ready first high at edge 4: packet in 4, column c in 5 + c, taken a cycle later.
         # Column 239 commits the row at 245, phase 0 of column c is 246 + 4c,
-        # D is 7 cycles later and the result leaves 2 cycles after the decision.
+        # D is 8 cycles later and the result leaves 2 cycles after the decision.
         trace = simulate(one_row_case([(4, 4, 100)] * COLUMNS))
         self.assertEqual(len(trace.results), COLUMNS)
-        self.assert_results(trace, 255, 4)
+        self.assert_results(trace, 256, 4)
         self.assertEqual(trace.requests, [])
 
     def test_plain_row_throughput(self):
         case = one_row_case([(4, 4, 100)] * COLUMNS)
         case.figure_blocks = COLUMNS
-        self.assertAlmostEqual(figure(case, simulate(case)), (1211 - 5) / 240)
+        self.assertAlmostEqual(figure(case, simulate(case)), (1212 - 5) / 240)
 
     def test_wrong_expectation_fails(self):
         trace = simulate(one_row_case([(4, 4, 100)] * COLUMNS))
         with self.assertRaises(AssertionError):
-            self.assert_results(trace, 255, 5)
+            self.assert_results(trace, 256, 5)
 
     def test_band_block_misses_twice(self):
-        # Block 9 reaches D at 253 + 36 = 289 and misses the previous window: request 290,
-        # beats 306 to 337, decision again at 339, next window requested at 340,
-        # beats 356 to 387, hit at 389 and result at 389 + 31.
+        # Block 9 reaches D at 254 + 36 = 290 and misses the previous window: request 291,
+        # beats 307 to 338, decision again at 340, next window requested at 341,
+        # beats 357 to 388, hit at 390 and result at 390 + 31.
         row = [(4, 4, 100)] * COLUMNS
         row[10] = (60, -40, 20)
         trace = simulate(one_row_case(row, latency=16))
-        self.assertEqual([cycle for cycle, _ in trace.requests[:2]], [290, 340])
+        self.assertEqual([cycle for cycle, _ in trace.requests[:2]], [291, 341])
         self.assertEqual(trace.requests[0][1], 3 << 20 | 0 << 13 | 4 << 6)
         self.assertEqual(trace.requests[1][1], 4 << 20 | 0 << 13 | 5 << 6)
-        self.assertEqual(trace.results[9][0], 420)
-        self.assertEqual(trace.results[10][0], 421)
+        self.assertEqual(trace.results[9][0], 421)
+        self.assertEqual(trace.results[10][0], 422)
 
     def test_reset_release(self):
         # The packet waits through the reset and is taken when vec_ready returns at R + N + 4.

@@ -169,6 +169,7 @@ module anguilla_occ #(
     wire [10:0] e_fg_y;
     wire [10:0] e_bg_x;
     wire [10:0] e_bg_y;
+    wire [12:0] e_projection;
     wire [7:0]  e_column;
     wire [7:0]  e_row;
     wire [3:0]  e_phase;
@@ -199,6 +200,7 @@ module anguilla_occ #(
         .e_fg_y            (e_fg_y),
         .e_bg_x            (e_bg_x),
         .e_bg_y            (e_bg_y),
+        .e_projection      (e_projection),
         .e_column          (e_column),
         .e_row             (e_row),
         .e_phase           (e_phase),
@@ -244,6 +246,7 @@ module anguilla_occ #(
         .e_fg_y       (e_fg_y),
         .e_bg_x       (e_bg_x),
         .e_bg_y       (e_bg_y),
+        .e_projection (e_projection),
         .e_column     (e_column),
         .e_row        (e_row),
         .e_phase      (e_phase),

@@ -11,6 +11,7 @@ module occ_band_sizer (
     input  wire [10:0] e_fg_y,
     input  wire [10:0] e_bg_x,
     input  wire [10:0] e_bg_y,
+    input  wire [12:0] e_projection,
     input  wire [7:0]  e_column,
     input  wire [7:0]  e_row,
     input  wire [3:0]  e_phase,
@@ -100,27 +101,8 @@ module occ_band_sizer (
         end
     endfunction
 
-    // Take the vector difference
-    wire signed [11:0] delta_x = $signed(e_fg_x) - $signed(e_bg_x);
-    wire signed [11:0] delta_y = $signed(e_fg_y) - $signed(e_bg_y);
-    wire signed [12:0] wide_delta_x = {delta_x[11], delta_x};
-    wire signed [12:0] wide_delta_y = {delta_y[11], delta_y};
-
-    // Project the difference onto the normal
-    reg signed [12:0] raw_projection;
-
-    always @(*) begin
-        case (e_normal)
-            3'd0: raw_projection = wide_delta_x;
-            3'd1: raw_projection = delta_x - delta_y;
-            3'd2: raw_projection = -delta_y;
-            3'd3: raw_projection = -delta_x - delta_y;
-            3'd4: raw_projection = -delta_x;
-            3'd5: raw_projection = delta_y - delta_x;
-            3'd6: raw_projection = wide_delta_y;
-            default: raw_projection = delta_x + delta_y;
-        endcase
-    end
+    // Take the projection of the vector difference onto the normal
+    wire signed [12:0] raw_projection = e_projection;
 
     // Scale diagonals by 3/4
     wire signed [12:0] diagonal_projection;

@@ -164,19 +164,30 @@ module occ_win_align (
     end
 
     // Read pass row y + r - 1, counted modulo the ring, as one-hot slots
-    reg [4*ENTRIES-1:0] ring_read;
+    // Each patch keeps a copy of its slot for every two pixel columns, so
+    // that no select bit reaches across the SRAM pair. The copies rotate on
+    // their own bits, which keeps synthesis from merging them.
+    localparam COPIES = 8;
+
+    reg [4*COPIES*ENTRIES-1:0] ring_read;
 
     genvar patch;
+    genvar copy;
     generate
         for (patch = 0; patch < 4; patch = patch + 1) begin : reads
             wire [2:0] first_slot = block_y[3*patch +: 3] - 3'd1;
-            wire [ENTRIES-1:0] slot = ring_read[ENTRIES*patch +: ENTRIES];
 
-            always @(posedge clk) begin
-                if (lane_load)
-                    ring_read[ENTRIES*patch +: ENTRIES] <= {{ENTRIES-1{1'b0}}, 1'b1} << first_slot;
-                else if (lane_run)
-                    ring_read[ENTRIES*patch +: ENTRIES] <= {slot[ENTRIES-2:0], slot[ENTRIES-1]};
+            for (copy = 0; copy < COPIES; copy = copy + 1) begin : copies
+                localparam BASE = ENTRIES * (COPIES * patch + copy);
+
+                wire [ENTRIES-1:0] slot = ring_read[BASE +: ENTRIES];
+
+                always @(posedge clk) begin
+                    if (lane_load)
+                        ring_read[BASE +: ENTRIES] <= {{ENTRIES-1{1'b0}}, 1'b1} << first_slot;
+                    else if (lane_run)
+                        ring_read[BASE +: ENTRIES] <= {slot[ENTRIES-2:0], slot[ENTRIES-1]};
+                end
             end
         end
     endgenerate
@@ -190,18 +201,24 @@ module occ_win_align (
     generate
         for (patch = 0; patch < 4; patch = patch + 1) begin : selects
             wire [ENTRIES*128-1:0] buffer = (patch < 2) ? prev_buffer : next_buffer;
-            wire [ENTRIES-1:0]     slot = ring_read[ENTRIES*patch +: ENTRIES];
-            reg [127:0]            row;
-            integer                index;
 
-            always @(*) begin
-                row = 128'd0;
-                for (index = 0; index < ENTRIES; index = index + 1)
-                    row = row | (buffer[128*index +: 128] & {128{slot[index]}});
-            end
+            for (copy = 0; copy < COPIES; copy = copy + 1) begin : columns
+                localparam WIDTH = 128 / COPIES;
+                localparam BASE = ENTRIES * (COPIES * patch + copy);
 
-            always @(posedge clk) begin
-                selected_row[128*patch +: 128] <= row;
+                wire [ENTRIES-1:0] slot = ring_read[BASE +: ENTRIES];
+                reg [WIDTH-1:0]    part;
+                integer            index;
+
+                always @(*) begin
+                    part = {WIDTH{1'b0}};
+                    for (index = 0; index < ENTRIES; index = index + 1)
+                        part = part | (buffer[128*index + WIDTH*copy +: WIDTH] & {WIDTH{slot[index]}});
+                end
+
+                always @(posedge clk) begin
+                    selected_row[128*patch + WIDTH*copy +: WIDTH] <= part;
+                end
             end
         end
     endgenerate

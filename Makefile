@@ -158,3 +158,4 @@ check-pins:
 check-pins-test:
 	@test -n "$(DB)" || { echo "check-pins-test: no database, give DB=path"; exit 1; }
 	scripts/check_pins_test.sh $(DB)
+include eco/eco.mk

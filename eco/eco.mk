@@ -1,0 +1,33 @@
+# Band threshold revision
+
+ECO = $(BUILD)/eco
+ECO_VERILOG = $(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.v)))
+
+.PHONY: eco-apply eco-model-test eco-bench eco-synth
+
+# Copy the base sources and patch the copy
+eco-apply:
+	@echo "eco-apply: copying rtl, tb, model and tests/cases to $(ECO)"
+	rm -rf $(ECO)
+	mkdir -p $(ECO)/tests
+	cp -r rtl tb model $(ECO)/
+	cp -r tests/cases $(ECO)/tests/
+	rm -rf $(ECO)/model/__pycache__
+	cp eco/test_eco_model.py $(ECO)/model/
+	patch -p1 -d $(ECO) --no-backup-if-mismatch < eco/rtl.patch
+
+# Model self-checks, then every case folder against the revision's model
+eco-model-test: eco-apply
+	python3 -m unittest discover -s $(ECO)/model -v
+	python3 $(ECO)/model/gen_cases.py --revision eco --check --out $(ECO)/tests/cases
+	python3 $(ECO)/model/gen_cases.py --revision eco --cases eco/eco_cases.py --check --out $(ECO)/tests/cases
+
+# Testbench, coverage and mutants on the patched RTL
+eco-bench: eco-apply
+	signoff run signoff/anguilla_occ_eco.toml --only design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff/eco-bench
+
+# Reference netlist for equivalence, with the base synthesis settings
+eco-synth: VARIANT = eco
+eco-synth: eco-apply
+	$(ORFS) synth VERILOG_FILES="$(ECO_VERILOG)"

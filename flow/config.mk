@@ -32,6 +32,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics
+# Estimates take sign-off's corner scaling of the wire capacitance.
+export LAYER_PARASITICS_FILE = $(OCC_FLOW)/rc.tcl
+
 # Synthesis
 # The area script maps for delay on this kit and closed 7 ns where the
 # speed script missed by more than a nanosecond.
@@ -57,6 +61,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven mode stops in its virtual rebuffering on this kit (RSZ-2008),
 # so placement is wirelength-driven and timing is repaired after it.
 export GPL_TIMING_DRIVEN = 0
+# Each SRAM output's capture flop is placed at its pin before global
+# placement, so that no SRAM output drives a long net.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(OCC_FLOW)/captures.tcl
 export POST_GLOBAL_PLACE_TCL = $(OCC_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(OCC_FLOW)/place_repair.tcl
 

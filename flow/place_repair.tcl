@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Restore the corner wire parasitics, which the detailed placement step
+# resets to the platform's nominal values
+source [file join $::occ_flow rc.tcl]
+
 # Repair setup on ideal clocks
 # The stock placement only buffers for slew and fanout, which left the
 # enable and reset trees on single-strength buffers. Hold waits for the tree.

@@ -4,17 +4,26 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 
+# Load the corner parasitics
+source $::env(OCC_FLOW)/rc.tcl
+set routed [expr {[info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)]}]
+if {$routed} {
+    read_corner_spefs $::env(REPORT_SPEF) [file join $::env(OBJECTS_DIR) report_spef]
+}
+
 # Read the sign-off mode on the database's clocks
+# The SDC is read with the parasitics in place, since the port budgets take
+# the mean clock arrival from them, and the SPEF again after it, since its
+# loads are timed wrongly until then.
 set ::MODE func
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 source $::env(OCC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)]} {
-    read_spef $::env(REPORT_SPEF)
-    puts "report: parasitics from [file tail $::env(REPORT_SPEF)]"
+if {$routed} {
+    read_corner_spefs $::env(REPORT_SPEF) [file join $::env(OBJECTS_DIR) report_spef]
+    puts "report: parasitics from [file tail $::env(REPORT_SPEF)] by corner"
 } else {
     estimate_parasitics -placement
-    puts "report: parasitics estimated from placement"
+    puts "report: parasitics estimated from placement by corner"
 }
 puts "report: [file tail $::env(REPORT_ODB)], mode func, clock tree [expr {$::clock_tree_built ? "built" : "ideal"}]"
 

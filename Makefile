@@ -14,7 +14,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route eco finish ci-place check-floorplan early signoff views report picture clean-flow
+.PHONY: all synth floorplan place cts grt route eco-stage finish ci-place check-floorplan early signoff views report picture clean-flow
 
 all: finish
 
@@ -37,13 +37,20 @@ grt: cts
 route: grt
 	$(ORFS) route
 
+# The routed base is repaired on its extracted wires and finished as a
+# variant of its own, which sign-off reads.
+FINAL ?= final
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FINAL)
 finish: route
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(VARIANT) ECO_EDITS=
 
-# Timing ECO on the routed database, written as 5_eco.odb
-# It is not part of finish yet, since its detailed route stops on DRT-1010.
-eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# Routed-database ECO: parasitics, edits and repair, reroute, fill and GDS
+ECO_EDITS ?=
+eco-stage:
+	ECO_FROM=$(ECO_FROM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_FROM=$(ECO_FROM) ECO_EDITS=$(ECO_EDITS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # CI through global placement, from a clean variant
 CI_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/ci
@@ -77,8 +84,8 @@ early:
 # Full sign-off of the base revision, with the project's own layout checks
 signoff: finish
 	signoff run signoff/anguilla_occ.toml --out $(BUILD)/signoff/full --record
-	$(MAKE) --no-print-directory scan-flush check-layout xcheck \
-		DB=$(RESULTS)/6_final.odb SPEF=$(wildcard $(RESULTS)/6_final.spef)
+	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
+		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 # Each Liberty view is written in a session of its own, since with several
@@ -86,13 +93,13 @@ signoff: finish
 VIEWS := $(BUILD)/views
 views: finish
 	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		$(ORFS) FLOW_VARIANT=$(FINAL) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/anguilla_occ.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/anguilla_occ.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/anguilla_occ.spef
-	cp $(RESULTS)/anguilla_occ.lef $(RESULTS)/anguilla_occ_slow.lib $(RESULTS)/anguilla_occ_fast.lib $(VIEWS)/
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/anguilla_occ.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/anguilla_occ.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/anguilla_occ.spef
+	cp $(FINAL_RESULTS)/anguilla_occ.lef $(FINAL_RESULTS)/anguilla_occ_slow.lib $(FINAL_RESULTS)/anguilla_occ_fast.lib $(VIEWS)/
 	cp flow/constraints/anguilla_occ.sdc $(VIEWS)/anguilla_occ.sdc
 
 # Timing report of a stage's database
@@ -138,8 +145,7 @@ bench:
 
 .PHONY: scan-flush check-layout check-pins check-pins-test
 
-LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base
-DB ?= $(firstword $(shell ls -t $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/3_place.odb 2>/dev/null))
+DB ?= $(firstword $(shell ls -t $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base/3_place.odb 2>/dev/null))
 SPEF ?= $(wildcard $(basename $(DB)).spef)
 
 scan-flush:

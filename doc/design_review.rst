@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second set of cases came from a later reading of
-the plan. Each finding below gives the failing case, its severity, the fix now
+the plan, and rows 20 to 24 from a review of revision 5's pipeline change
+against the plan. Each finding below gives the failing case, its severity, the fix now
 in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -110,3 +111,28 @@ in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Each row keeps its configuration and ``first`` and ``last`` flags. A packet discards the partial row and marks the newest committed row ``last``. The reader follows the flags, not the height.
      - ``frames``
+   * - 20
+     - Revision 5 (M stage, registered ring select, projection per axis) adds 1,068 flops, so the outline sized for revision 4 at 52% no longer gives 52%.
+     - minor
+     - The outline stays, as the limits hold it. :doc:`floorplan` gives revision 5's utilization in it.
+     - ``scripts/check_layout.tcl`` (utilization)
+   * - 21
+     - With one more front-end stage, N holds the next block while D waits. A ``m_valid`` that ignored the stall takes that block twice (``stall``, ``workload`` and ``backtoback`` fail at cycle 9697 with the mutant).
+     - minor
+     - :doc:`model` says which registers must hold. ``m_valid`` is loaded only with the front-end enable.
+     - ``stall``, ``workload``, ``backtoback``
+   * - 22
+     - A block waiting in N takes its east column straight from the vector pin flops, so it relies on the SRAM outputs holding through cycles without a read.
+     - minor
+     - The plan states it. The kit's SRAM model and timing diagram hold the outputs in a no-operation cycle.
+     - ``stall`` (185,475 stalled cycles with a block in N over the twelve cases)
+   * - 23
+     - The projection is taken per axis in M, before the side is known. It must equal revision 4's projection of the chosen foreground minus background onto the chosen normal.
+     - serious
+     - For every axis the normal turns with the side, so the projection does not depend on it. Checked bit-exact over every horizontal and vertical pair of 11-bit components and 4 million random diagonal vectors, and against revision 4's detector over 233,509 edges with stalls.
+     - ``edges``, ``random``, ``workload``
+   * - 24
+     - The plan put pixel row ``py`` complete in pass cycle ``11 + py`` for revision 4, a cycle early, and revision 5 adds a cycle.
+     - minor
+     - The plan gives ``13 + py`` and the mask write in pass cycle 21.
+     - ``bottom`` (every start row), ``backtoback``

@@ -31,3 +31,16 @@ eco-bench: eco-apply
 eco-synth: VARIANT = eco
 eco-synth: eco-apply
 	$(ORFS) synth VERILOG_FILES="$(ECO_VERILOG)"
+
+# Layout of the revision on the finished base
+.PHONY: eco-layout eco-signoff
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=$(FINAL) \
+		ECO_EDITS=$(CURDIR)/eco/band_threshold.tcl
+
+# Sign-off of the revision, with the project's own layout checks
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco
+eco-signoff: eco-layout
+	signoff run signoff/anguilla_occ_eco.toml --out $(BUILD)/signoff/eco --record
+	$(MAKE) --no-print-directory scan-flush check-layout check-pins \
+		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef

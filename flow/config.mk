@@ -58,9 +58,11 @@ export PDN_TCL = $(OCC_FLOW)/pdn.tcl
 # vertical tracks below Metal5, so congestion is judged at global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
-# Timing-driven mode stops in its virtual rebuffering on this kit (RSZ-2008),
-# so placement is wirelength-driven and timing is repaired after it.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven rebuffering stopped with RSZ-2008 on the nets that the free
+# test controls reach (the memory reset bypass and the scan enable), so global
+# placement holds scan_en and test_mode at 0, as the functional mode does.
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(OCC_FLOW)/place_prepare.tcl
 # Each SRAM output's capture flop is placed at its pin before global
 # placement, so that no SRAM output drives a long net.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(OCC_FLOW)/captures.tcl

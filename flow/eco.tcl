@@ -1,70 +1,147 @@
 # Anguilla-OCC timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set from [expr {[env_var_exists_and_non_empty ECO_FROM] ? $::env(ECO_FROM) : "base"}]
+if {$from eq $::env(FLOW_VARIANT)} {
+    error "eco: ECO_FROM and FLOW_VARIANT are both $from, and the stage would overwrite its own source"
+}
+load_design ../$from/5_route.odb ../$from/5_route.sdc
 source [file join $::env(OCC_FLOW) setup.tcl]
+set block [ord::get_db_block]
 
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 source $::env(OCC_SDC)
 
-# Extract the routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_eco_before.spef
+# Read the routed parasitics
+# They come from eco_extract.tcl, run in a session of its own. Extraction
+# rewrites every wire in place as ordered paths without the min-area patches,
+# and the detailed router misreads those paths where they end on an SRAM pin
+# or a port (DRT-1010), so this session never extracts before it routes.
+set spef $::env(RESULTS_DIR)/5_eco_before.spef
+if {![file exists $spef]} {
+    error "eco: $spef is missing, run flow/eco_extract.tcl first"
+}
+read_corner_spefs $spef [file join $::env(OBJECTS_DIR) eco_spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-set kept {}
-
-# Note every instance's master and place before the repair
+# Note each instance's master, place and nets
 set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# Apply the hand edits, if any
+remove_fillers
+global_route -start_incremental
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+    puts "eco: applying $::env(ECO_EDITS)"
+    source $::env(ECO_EDITS)
 }
 
 # Repair setup by sizing on the extracted wires
-# No cell is added, since a buffer inserted into a routed net leaves
-# diagonal wire pieces that the detailed router stops on (DRT-1010).
-remove_fillers
-global_route -start_incremental
+# No cell is added, since a buffer would split a routed net.
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Take the wires off every net of a changed, moved or new instance
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
+# Collect the nets of every changed, moved, new or rewired instance
+set reroute {}
+foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
+    set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq $now} {
+            continue
+        }
+        lappend nets {*}[lindex [dict get $before $name] 3]
+    }
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute $net_name touched
         }
     }
 }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+if {[env_var_exists_and_non_empty ECO_NETS]} {
+    foreach net_name $::env(ECO_NETS) {
+        if {[$block findNet $net_name] eq "NULL"} {
+            error "eco: ECO_NETS names $net_name, which is not in the design"
+        }
+        dict set reroute $net_name listed
     }
 }
-puts "eco: rerouting [dict size $touched] nets"
 
-# Route the touched nets again
-# On the routed databases of this flow the detailed router stops here on
-# diagonal wire pieces (DRT-1010) that it reads from nets of the original
-# route, with or without a repair, so this stage does not finish yet.
+# Add the nets whose wires the router would misread
+# The detailed router reads a point followed by an extended point as one
+# piece from the point before them. Wires in its own form never have that
+# shape, but ordered ones do, and the router then stops with DRT-1010.
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $reroute [$net getName]]} {
+        continue
+    }
+    $decoder begin $wire
+    set points {}
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code <= $odb::dbWireDecoder_VWIRE} {
+            set points {}
+        } elseif {$code == $odb::dbWireDecoder_VIA || $code == $odb::dbWireDecoder_TECH_VIA} {
+            if {[llength $points]} {
+                lappend points [lindex $points end]
+            }
+        } elseif {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set start [expr {$code == $odb::dbWireDecoder_POINT ? "end" : "end-1"}]
+            if {[llength $points] >= ($start eq "end" ? 1 : 2)} {
+                lassign [lindex $points $start] x0 y0
+                if {$x != $x0 && $y != $y0} {
+                    puts "eco: misread piece on [$net getName] ([to_um $x0], [to_um $y0]) to ([to_um $x], [to_um $y])"
+                    dict set reroute [$net getName] misread
+                }
+            }
+            lappend points [list $x $y]
+        }
+    }
+}
+
+# Take the wires off the collected nets
+set counts {}
+foreach {net_name reason} $reroute {
+    dict incr counts $reason
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: rerouting [dict size $reroute] nets ($counts)"
+
+# Route the collected nets again
+# Any violation or router error fails the stage.
+set start [clock seconds]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-if {[repair_antennas]} {
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s with [detailed_route_num_drvs] violations"
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+    puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
+}
+if {[detailed_route_num_drvs] > 0} {
+    error "eco: detailed route left [detailed_route_num_drvs] violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
 }
 check_antennas
 
@@ -72,7 +149,8 @@ check_antennas
 # The spare gates are dont_touch, which global_connect skips, so they are
 # released for the connection and kept again after it.
 filler_placement $::env(FILL_CELLS)
-foreach inst [[ord::get_db_block] getInsts] {
+set kept {}
+foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         $inst setDoNotTouch 0
         lappend kept $inst
@@ -83,12 +161,17 @@ foreach inst $kept {
     $inst setDoNotTouch 1
 }
 
+# Write the routed database for the finishing steps
+# It is written ahead of the extraction below, which reorders the wires.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/5_route.odb"
+
 # Report on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_eco_after.spef
+read_corner_spefs $::env(RESULTS_DIR)/5_eco_after.spef [file join $::env(OBJECTS_DIR) eco_spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

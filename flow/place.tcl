@@ -5,6 +5,13 @@ source [file join $::occ_flow scan.tcl]
 source [file join $::occ_flow spares.tcl]
 source [file join $::occ_flow ties.tcl]
 
+# Free scan and the reset bypass again, and buffer the two ports that
+# buffer_ports skipped under the constants
+if {[env_var_equals GPL_TIMING_DRIVEN 1]} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    buffer_ports -inputs
+}
+
 # Add the spares before stitching, so that their flops join the chains
 add_spare_cells
 

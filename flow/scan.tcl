@@ -172,6 +172,41 @@ proc serpentine {flops strip} {
 }
 
 # Stitch the chains by location, one clock per chain
+# Order a domain's flops one clock net at a time
+# A chain that steps from a flop on the free clock to one behind a clock gate
+# sees the gate's delay as hold. The flops behind each gate are kept together
+# and come first, nearest gate first, and the free clock's flops last, so a
+# chain crosses from a free flop onto a gated one at most once.
+proc gate_groups {flops strip} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set gated {}
+    set free {}
+    dict for {net members} $groups {
+        if {[behind_clock_gate [[lindex $members 0] findITerm CLK]]} {
+            set x 0
+            set y 0
+            foreach flop $members {
+                lassign [$flop getLocation] fx fy
+                incr x $fx
+                incr y $fy
+            }
+            set count [llength $members]
+            lappend gated [list [expr {$y / $count / $strip}] [expr {$x / $count}] $net $members]
+        } else {
+            lappend free {*}$members
+        }
+    }
+    set ordered {}
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $gated]]] {
+        lappend ordered {*}[serpentine [lindex $group 3] $strip]
+    }
+    lappend ordered {*}[serpentine $free $strip]
+    return $ordered
+}
+
 proc stitch_scan_chains {} {
     set strip [to_dbu 40]
     set domains {}
@@ -185,7 +220,7 @@ proc stitch_scan_chains {} {
     }
 
     dict for {clock count} $::scan_chains {
-        set flops [serpentine [dict get $domains $clock] $strip]
+        set flops [gate_groups [dict get $domains $clock] $strip]
         lassign [dict get $::scan_ports $clock] in_name out_name
         set total [llength $flops]
         for {set chain 0} {$chain < $count} {incr chain} {

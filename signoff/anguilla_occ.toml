@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/anguilla_occ/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/anguilla_occ/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/anguilla_occ/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

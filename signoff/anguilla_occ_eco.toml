@@ -11,7 +11,7 @@ gds = "build/flow/results/ihp-sg13g2/anguilla_occ/eco/6_final.gds"
 
 # Base layout that the revision changes in place
 [frozen]
-start = "build/flow/results/ihp-sg13g2/anguilla_occ/base/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
 reason = "the revision is a metal change on the routed base from its spare cells, so ports, pins, outline and the clock tree stay"
 

@@ -1,0 +1,312 @@
+# Band threshold revision on the routed base
+
+# Sourced by flow/eco.tcl between the incremental global route's start and
+# end. The new logic is taken from the spare cells beside occ_config and
+# occ_fetch_ctrl, and every instance whose pins change is rerouted by the
+# stage.
+
+set block [ord::get_db_block]
+
+proc eco_fail {message} {
+    error "band threshold: $message"
+}
+
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        eco_fail "no instance $name"
+    }
+    return $inst
+}
+
+proc eco_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        eco_fail "no net $name"
+    }
+    return $net
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follow a net back through buffers to the net that the logic drives
+proc eco_root {net} {
+    while {1} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Take a spare cell off its tie and out of dont_touch
+proc eco_spare {name} {
+    set inst [eco_inst $name]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match *_spare_tie_net [[$iterm getNet] getName]]} {
+            $iterm disconnect
+        }
+    }
+    return $inst
+}
+
+# Connect a pin of a spare cell to a net
+proc eco_connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        eco_fail "[$inst getName] has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Give a spare cell's output a net of its own
+proc eco_output {inst pin name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    eco_connect $inst $pin $net
+    return $net
+}
+
+# Collect the flops that a pin reaches through logic
+proc eco_reach {iterm} {
+    set seen {}
+    set flops {}
+    set queue [list $iterm]
+    while {[llength $queue]} {
+        set queue [lassign $queue sink]
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            dict set flops [$inst getName] 1
+            continue
+        }
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach next [[$output getNet] getITerms] {
+                if {[$next isInputSignal]} {
+                    lappend queue $next
+                }
+            }
+            if {[llength [[$output getNet] getBTerms]]} {
+                dict set flops port 1
+            }
+        }
+    }
+    return [dict keys $flops]
+}
+
+# Find the packet load of the configuration register
+# Each bit of occ_config is a21oi(~q, load_n, nor2(payload, load_n)), so the
+# net shared by A2 and the NOR below B1 is the inverted load. A differently
+# mapped register stops the script.
+set probe [eco_inst {u_config.luma_frame\[0\]$_DFFE_PN0P_}]
+set gate [[eco_driver [[$probe findITerm D] getNet]] getInst]
+if {[[$gate getMaster] getName] ne "sg13g2_a21oi_1"} {
+    eco_fail "[$probe getName] D is driven by [[$gate getMaster] getName], not a21oi"
+}
+set load_n [eco_root [[$gate findITerm A2] getNet]]
+set nor [[eco_driver [[$gate findITerm B1] getNet]] getInst]
+set shared 0
+foreach pin {A B} {
+    if {[eco_root [[$nor findITerm $pin] getNet]] eq $load_n} {
+        set shared 1
+    }
+}
+if {[[$nor getMaster] getName] ne "sg13g2_nor2_1" || !$shared} {
+    eco_fail "the load of [$probe getName] is not mapped as a21oi and nor2"
+}
+puts "band threshold: configuration load from net [$load_n getName]"
+
+# Build the threshold register
+# Each bit holds unless the packet loads it from payload bits 24 to 26.
+set load_inverter [eco_spare u_config_spare_inv_0]
+eco_connect $load_inverter A $load_n
+set load [eco_output $load_inverter Y eco_band_threshold_load]
+
+set threshold {}
+for {set bit 0} {$bit < 3} {incr bit} {
+    set flop [eco_spare u_config_spare_flop_$bit]
+    set select [eco_spare u_config_spare_mux2_$bit]
+    set flop_name "u_config.band_threshold\\\[$bit\\\]\$_DFFE_PN0P_"
+    $flop rename $flop_name
+    set q [[$flop findITerm Q] getNet]
+    if {$q eq "NULL"} {
+        set q [eco_output $flop Q eco_band_threshold_$bit]
+    }
+    eco_connect $select A0 $q
+    eco_connect $select A1 [eco_net "config_payload\\\[[expr {24 + $bit}]\\\]"]
+    eco_connect $select S $load
+    eco_connect $flop D [eco_output $select X eco_band_threshold_next_$bit]
+    lappend threshold $q
+    puts "band threshold: bit $bit in [$flop getName]"
+}
+
+# Compare the band width with the threshold
+# narrow = width[5:3] == 0 and width[2:0] < threshold, taken bit by bit
+# from the top with a multiplexer on each differing bit.
+set width {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    lappend width [eco_root [eco_net "d_width\\\[$bit\\\]"]]
+}
+lassign $threshold t0 t1 t2
+lassign $width w0 w1 w2 w3 w4 w5
+
+set cell [eco_spare u_fetch_ctrl_spare_inv_0]
+eco_connect $cell A $t0
+set t0_n [eco_output $cell Y eco_threshold_0_n]
+
+set cell [eco_spare u_fetch_ctrl_spare_nor2_0]
+eco_connect $cell A $w0
+eco_connect $cell B $t0_n
+set below_0 [eco_output $cell Y eco_below_0]
+
+set cell [eco_spare u_fetch_ctrl_spare_xor2_0]
+eco_connect $cell A $w1
+eco_connect $cell B $t1
+set differ_1 [eco_output $cell X eco_differ_1]
+
+set cell [eco_spare u_fetch_ctrl_spare_mux2_0]
+eco_connect $cell A0 $below_0
+eco_connect $cell A1 $t1
+eco_connect $cell S $differ_1
+set below_1 [eco_output $cell X eco_below_1]
+
+set cell [eco_spare u_config_spare_xor2_0]
+eco_connect $cell A $w2
+eco_connect $cell B $t2
+set differ_2 [eco_output $cell X eco_differ_2]
+
+set cell [eco_spare u_fetch_ctrl_spare_mux2_1]
+eco_connect $cell A0 $below_1
+eco_connect $cell A1 $t2
+eco_connect $cell S $differ_2
+set below [eco_output $cell X eco_below]
+
+set cell [eco_spare u_fetch_ctrl_spare_nor2_1]
+eco_connect $cell A $w4
+eco_connect $cell B $w5
+set high_45_n [eco_output $cell Y eco_high_45_n]
+
+set cell [eco_spare u_fetch_ctrl_spare_inv_1]
+eco_connect $cell A $high_45_n
+set high_45 [eco_output $cell Y eco_high_45]
+
+set cell [eco_spare u_fetch_ctrl_spare_nor2_2]
+eco_connect $cell A $w3
+eco_connect $cell B $high_45
+set high_zero [eco_output $cell Y eco_high_zero]
+
+set cell [eco_spare u_fetch_ctrl_spare_nand2_0]
+eco_connect $cell A $high_zero
+eco_connect $cell B $below
+set wide [eco_output $cell Y eco_wide]
+
+# Gate the band class with the compare
+set class [eco_root [eco_net {d_class\[1\]}]]
+set cell [eco_spare u_fetch_ctrl_spare_and2_0]
+eco_connect $cell A $class
+eco_connect $cell B $wide
+set band_block [eco_output $cell X eco_band_block]
+
+# Move every decision use of the band class onto the gated class
+# The class stays where it only reaches bit 17 of a result header (the class
+# that the result reports) or its own hold path in the D register. A gate
+# whose output feeds both kinds of sink is copied, and the copy takes the
+# gated class and the decision sinks.
+proc eco_data_only {reached} {
+    if {![llength $reached]} {
+        return 0
+    }
+    foreach name $reached {
+        if {![regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] && ![regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set moved 0
+set kept 0
+set copied 0
+foreach iterm [$class getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $cell} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+        incr kept
+        continue
+    }
+    set output NULL
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            set output $pin
+        }
+    }
+    set data {}
+    set decision {}
+    foreach branch [[$output getNet] getITerms] {
+        if {![$branch isInputSignal]} {
+            continue
+        }
+        if {[eco_data_only [eco_reach $branch]]} {
+            lappend data $branch
+        } else {
+            lappend decision $branch
+        }
+    }
+    if {![llength $decision]} {
+        incr kept
+        continue
+    }
+    if {![llength $data]} {
+        $iterm disconnect
+        $iterm connect $band_block
+        incr moved
+        puts "band threshold: [$inst getName]/[[$iterm getMTerm] getName] takes the gated class"
+        continue
+    }
+
+    # Copy the gate beside the original
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_band_[$inst getName]]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin isOutputSignal] || [$net isSpecial]} {
+            continue
+        }
+        set name [[$pin getMTerm] getName]
+        [$copy findITerm $name] connect [expr {$pin eq $iterm ? $band_block : $net}]
+    }
+    set split [eco_output $copy [[$output getMTerm] getName] eco_band_[$inst getName]_out]
+    foreach branch $decision {
+        $branch disconnect
+        $branch connect $split
+    }
+    incr copied
+    puts "band threshold: [$inst getName] copied for [llength $decision] decision sinks, [llength $data] header sinks kept"
+}
+if {$moved + $copied == 0} {
+    eco_fail "no decision use of d_class\[1\] found"
+}
+puts "band threshold: $moved pins moved to the gated class, $copied gates copied, $kept kept"

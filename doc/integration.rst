@@ -1,90 +1,246 @@
 Integration notes
 =================
 
-Anguilla-OCC is one hard block with two clocks. You connect the motion
+Anguilla-OCC is one flat hard block with two clocks. You connect the motion
 estimator on the north edge, the luma window responder on the west edge, the
-result consumer on the east edge, and the memory controller's read-return bus
-straight through from west to east. The port list and formats are in
-:doc:`interface`.
+result consumer on the east edge, and the memory controller's 144-bit
+read-return bus straight through from west to east. Clocks, resets and test
+ports are on the west edge too. Two revisions are delivered, the base and the
+band threshold revision, and both have the same ports and pins. The packet
+and result formats are in :doc:`interface`.
 
-Clocks and resets
------------------
+Connection
+----------
 
-``core_clk`` runs at 133 MHz and ``mem_clk`` at 150 MHz. The two are
-asynchronous, and no signal crosses between them inside the block, so you can
-stop either clock while the other runs. Each reset is asserted asynchronously
-and released through a two-stage synchronizer in its own domain. A reset of
-one domain never disturbs the other.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 8 10 10
 
-The window responder must run on ``core_clk`` and be reset by ``core_rst_n``.
-The returns carry no tag, so a responder that kept sending the beats of a
-request accepted before a core reset would fill the next window with them.
+   * - group
+     - inputs
+     - outputs
+     - side
+     - clock
+     - connect to
+   * - vector stream
+     - ``vec_valid``, ``vec_data[35:0]``
+     - ``vec_ready``
+     - north
+     - ``core_clk``
+     - motion estimator
+   * - window request
+     - ``fetch_req_ready``
+     - ``fetch_req_valid``, ``fetch_req_addr[23:0]``
+     - west
+     - ``core_clk``
+     - window responder
+   * - window return
+     - ``fetch_rsp_valid``, ``fetch_rsp_data[63:0]``
+     - ``fetch_rsp_ready``
+     - west
+     - ``core_clk``
+     - window responder
+   * - results
+     - ``res_ready``
+     - ``res_valid``, ``res_data[95:0]``
+     - east
+     - ``core_clk``
+     - result consumer
+   * - pass-through
+     - ``pass_in[143:0]`` (west)
+     - ``pass_out[143:0]`` (east)
+     - west, east
+     - ``mem_clk``
+     - memory controller, interpolator
+   * - clocks
+     - ``core_clk``, ``mem_clk``
+     -
+     - west
+     -
+     - clock sources
+   * - resets
+     - ``core_rst_n``, ``mem_rst_n``
+     -
+     - west
+     - async
+     - reset controller
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_mem_in``
+     - ``scan_out[7:0]``, ``scan_mem_out``
+     - west
+     - both
+     - test controller
 
-The memory controller must be reset by ``mem_rst_n`` and send no word while it
-is asserted or in the two ``mem_clk`` cycles after its release, because the
-bus has no valid bit and the block's stages are still held in reset then.
+Every handshake is valid/ready, and a transfer happens at a rising edge of
+``core_clk`` where both valid and ready are high. Every valid and ready output
+is driven straight from a flop, and it is low while the logic behind its port
+is in reset. ``fetch_req_addr[5:0]`` and ``res_data[91]`` are always 0.
 
-Window responder
-----------------
+The pass-through bus has no valid bit, and the block cannot refuse a word.
+``pass_out`` is ``pass_in`` delayed by exactly two ``mem_clk`` rising edges.
 
-The block issues one request at a time and expects exactly 32 beats in
-order. It names the input frame in the address, so the responder does not
-need to track frame changes, but it must keep input frames ``luma_frame`` and
-``luma_frame + 1`` of every frame readable until that frame's last result has
-left. The throughput of 22.8 cycles a block needs a responder latency of at
-most 29 cycles from the request transfer to the first beat, with a quarter of
-the blocks in bands.
+The test ports go to the chip's test controller. In functional use
+``test_mode`` and ``scan_en`` must be held low (see `Scan`_).
 
 Port timing
 -----------
 
-Every interface is timed to the budgets of the specification, counted from the
-mean clock arrival at the block's registers. Inputs are characterized with a
-``sg13g2_buf_4`` driver and outputs with a 20 fF load.
+The budgets below are the specification's, and sign-off holds the block to
+them in both the ``func`` and ``shift`` modes. Each delay is the part of the
+period that your side of the interface takes, counted from the mean clock
+arrival at the block's port registers rather than from the clock pin, so your
+clock tree must be balanced to those registers. The minimum input and output
+delays are 0 ns on every port. Inputs are timed with an ``sg13g2_buf_4``
+driving them and outputs with a 20 fF load, and your own drivers and loads
+must be checked against these.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - side
+   * - ports
      - clock
      - input delay (ns)
      - output delay (ns)
    * - ``vec_*``
-     - north
      - ``core_clk``
      - 3.4
      - 3.4
    * - ``fetch_req_*``
-     - west
      - ``core_clk``
      - 3.8
      - 3.8
    * - ``fetch_rsp_*``
-     - west
      - ``core_clk``
      - 3.0
      - 3.0
    * - ``res_*``
-     - east
      - ``core_clk``
      - 3.0
      - 3.0
-   * - ``pass_in``
-     - west
+   * - ``pass_in[143:0]``
      - ``mem_clk``
      - 3.3
      -
-   * - ``pass_out``
-     - east
+   * - ``pass_out[143:0]``
      - ``mem_clk``
      -
      - 3.0
-   * - ``scan_*``, ``test_mode``
-     - west
-     - own chain's clock
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
      - 30% of the period
      - 30% of the period
+   * - ``scan_mem_in``, ``scan_mem_out``
+     - ``mem_clk``
+     - 30% of the period
+     - 30% of the period
+   * - ``scan_en``, ``test_mode``
+     - both
+     - 30% of each period
+     -
+
+Inside the block the setup uncertainty is 0.226 ns on ``core_clk`` and
+0.2 ns on ``mem_clk`` (3% of the period), the hold uncertainty is 0.05 ns and
+the on-chip variation derate is 5%. The resets have no clocked budget. Their
+paths from the pins are held to 5.0 ns inside the block, with no hold check,
+because both are asserted asynchronously.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - clocks
+   * - ``core_clk``
+     - 133 MHz
+     - 7.518 ns
+     - everything but the pass-through
+   * - ``mem_clk``
+     - 150 MHz
+     - 6.666 ns
+     - the two pass-through stages only
+
+The two clocks are asynchronous and no signal crosses between them inside the
+block. You can stop either one while the other runs. The window responder
+must run on ``core_clk``, because the returns are sampled with no
+synchronizer.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``occ_reset_sync``) in its own domain, at the second rising edge
+of its clock after the pin rises. A reset of one domain never disturbs the
+other. ``test_mode`` high bypasses both synchronizers.
+
+Start-up
+~~~~~~~~
+
+You bring the block up in this order:
+
+#. Assert ``core_rst_n`` and ``mem_rst_n``. Assertion needs no clock.
+#. Start ``core_clk`` and ``mem_clk``, with ``test_mode`` and ``scan_en``
+   low.
+#. Release each reset. The release needs two edges of its own clock, and the
+   two resets can be released in either order.
+#. Open a frame with a configuration packet before the first vector beat.
+   After a core reset no frame is open, and vector beats are dropped until a
+   packet arrives.
+
+If ``core_rst_n`` rises between ``core_clk`` edges 0 and 1, the core logic
+changes state first at edge 3 and ``vec_ready`` is first high at edge 4, so
+the first beat can be transferred at edge 4. In the same way the pass-through
+first carries the word sampled at ``mem_clk`` edge 3 after ``mem_rst_n``
+rises, and that word reaches ``pass_out`` after edge 4.
+
+Reset in mid-traffic
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - what the block does
+     - what you must do
+   * - ``core_rst_n``
+     - Clears every ``core_clk`` register (rows, configuration, window tags,
+       result queue and the fetch request) and abandons any window fill.
+       ``vec_ready``, ``fetch_req_valid``, ``fetch_rsp_ready`` and
+       ``res_valid`` are low during the reset. Results and requests in flight
+       are lost. The pass-through keeps running.
+     - Reset the window responder with the same signal, so that it drops the
+       rest of the burst. Start a new frame with a configuration packet after
+       the release.
+   * - ``mem_rst_n``
+     - Clears the two pass-through stages, and ``pass_out`` is 0. Words in
+       flight are lost. The core keeps running.
+     - Reset the memory controller with the same signal. It must send no word
+       while the reset is asserted or in the two ``mem_clk`` cycles after its
+       release.
+
+The responder must share ``core_rst_n`` because the returns carry no tag. A
+responder that kept sending the beats of a request accepted before a core
+reset would fill the next window with them.
+
+Window responder
+----------------
+
+The block issues one request at a time. ``fetch_rsp_ready`` is high from the
+cycle after the request transfer until the 32nd beat has been taken, and a
+beat offered while no request is outstanding is not accepted. The response is
+exactly 32 beats in order, beat ``b`` holding the left (even ``b``) or right
+(odd ``b``) half of window row ``b >> 1``.
+
+The address names the input frame, so the responder does not need to track
+frame changes. It must keep input frames ``luma_frame`` and
+``luma_frame + 1`` of every frame readable until that frame's last result has
+left the block.
+
+The specification's throughput of 22.8 cycles a block needs a responder
+latency of at most 29 cycles from the request transfer to the first beat,
+with a quarter of the blocks in bands. The sustained workload case uses a
+latency of 16 and measures 20.58 cycles a block on the base.
 
 Pins
 ----
@@ -129,7 +285,7 @@ You compare a database with the table as follows:
 
 .. code-block:: sh
 
-   CHECK_ODB=build/flow/results/ihp-sg13g2/anguilla_occ/base/6_final.odb \
+   CHECK_ODB=build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb \
        openroad -no_init -no_splash -exit scripts/check_pins.tcl
 
 ``CHECK_PINS`` names another table. The script prints a ``FAIL`` line for
@@ -143,16 +299,159 @@ fail.
 Power
 -----
 
-The block's supply pins are TopMetal1 stripes of ``VDD`` and ``VSS``.
-TopMetal2 is free for the chip. The specification allows a static drop of 3%
-of the supply on each rail for the block and the chip grid together, so the
-chip's share must be taken from what remains after the block's own figure in
-the README.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside the block. The supply pins are the
+TopMetal1 straps of the block's grid, 2.2 um wide at a pitch of 75.6 um, which
+run the full die height. You connect the chip grid to them from TopMetal2,
+which the block leaves free. Below TopMetal1 the grid has Metal1 rails on
+every row and Metal5 straps over the SRAMs, and signals are routed up to
+Metal5. The chip must route nothing across the block below TopMetal2.
 
-Test
+The specification's static IR drop limit of 3% per rail covers the block and
+the chip grid together, because their drops add. The block's own share is its
+drop from the TopMetal1 pins to the cells. Sign-off measured 0.23% on the
+third routed pass of revision 4 (run record ``runs/route_rev4.rst``), which
+leaves 2.77% for the chip grid up to those pins. The same run gives 58.9 mW on
+the sustained workload. The RTL is now frozen at revision 5, whose layout has
+not yet been through sign-off, and neither figure is measured for it. Revision
+5's figures will replace them.
+
+Scan
 ----
 
-``test_mode`` high bypasses both reset synchronizers, so the tester drives the
-resets directly. With ``scan_en`` high, eight chains shift on ``core_clk`` from
-``scan_in[7:0]`` to ``scan_out[7:0]`` and one on ``mem_clk`` from
-``scan_mem_in`` to ``scan_mem_out``, both clocks at 25 MHz.
+Every flop is a scan flop. The chains are stitched by location after
+placement, so the RTL only declares the scan ports and ties ``scan_out`` and
+``scan_mem_out`` low. An RTL simulation therefore shows the scan outputs at 0,
+and the chains exist only in the layout netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - scan input
+     - scan output
+     - flops a chain, revision 4
+   * - 8
+     - ``core_clk``
+     - ``scan_in[7:0]``
+     - ``scan_out[7:0]``
+     - 624 or 625
+   * - 1
+     - ``mem_clk``
+     - ``scan_mem_in``
+     - ``scan_mem_out``
+     - 290
+
+No chain mixes clocks or ends on the first stage of a reset synchronizer.
+Revision 5 adds 1,068 flops, and its chain lengths are not yet measured.
+``make scan-flush`` prints the length of every chain of a layout database.
+
+``test_mode`` is held high for the whole test. It bypasses both reset
+synchronizers, so the tester drives ``core_rst_n`` and ``mem_rst_n``
+directly, and it enables every clock gate, whose test enable is
+``scan_en | test_mode``. ``scan_en`` high selects the shift.
+
+Sign-off times two modes. ``func`` holds ``test_mode`` and ``scan_en`` at 0.
+``shift`` holds both at 1 and runs both clocks at 40 ns (25 MHz) with a setup
+uncertainty of 1.2 ns and a hold uncertainty of 0.05 ns. The scan ports then
+have input and output delays of 12 ns, and the functional port budgets stay as
+in `Port timing`_. Capture with ``test_mode`` high has no mode of its own.
+
+Band threshold revision
+-----------------------
+
+The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
+from the vector edge alone, without windows. It waits for picture-quality
+approval. The base ships without it, and both are delivered. The revision
+is made on the routed base from its spare cells. Ports, pins, outline, grid
+and clock tree stay as in the base, and its pins must pass the same check
+against the same table. The new flops are spare scan flops that already sat
+on the chains, so the chains keep their ports and lengths.
+
+The difference shows only through the configuration packet's
+``band_threshold`` field, bits ``[26:24]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - base
+     - band threshold revision
+   * - field ``[26:24]``
+     - ignored
+     - loaded into a 3-bit register, 0 after reset
+   * - band block (class 2 or 3) with ``width`` below the threshold
+     - fetches its windows like any band block
+     - sends no fetch request, and its result has a zero mask with the
+       base's other fields
+   * - threshold 0
+     -
+     - every trace equal to the base's
+   * - sustained workload at threshold 4, cycles a block
+     - 20.58
+     - 16.13
+   * - sustained workload at threshold 4, fetches
+     - 906
+     - 682
+
+On that workload 321 of the 816 band blocks are narrow. A narrow band block
+takes 4 cycles, as a block outside a band does. Bit 91 stays 0, so you tell a
+narrow band block from a band block whose pixels all matched the background
+only by its width.
+
+A packet's threshold counts from the cycle after the packet is taken, also
+for blocks of the previous frame that are still in the block (up to three
+rows). To apply a threshold to exactly one frame, you hold its packet back
+until the previous frame's last result has left. If you write 0 into the
+field, both revisions give the same traces, so one driver serves both.
+
+None of the revision's timing, power or IR figures is measured yet, because
+no sign-off of its layout is recorded.
+
+Hand-off views
+--------------
+
+``make views`` builds the finished base and copies its views into
+``build/views``. It does not yet write the views of the band threshold
+revision, whose database ``make eco-layout`` builds in the flow variant
+``eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``anguilla_occ.gds``
+     - layout
+   * - ``anguilla_occ.lef``
+     - abstract with pins, blockages and the TopMetal1 supply pins
+   * - ``anguilla_occ_slow.lib``
+     - timing at ``slow_1p08V_125C``
+   * - ``anguilla_occ_fast.lib``
+     - timing at ``fast_1p32V_m40C``
+   * - ``anguilla_occ.v``
+     - layout netlist, with the scan chains
+   * - ``anguilla_occ.spef``
+     - parasitics of the routed layout at nominal
+   * - ``anguilla_occ.sdc``
+     - constraints of both modes
+
+The SDC selects its mode from the Tcl variable ``MODE`` (``func`` or
+``shift``), which you set before reading it. Without it you get the flow's
+own setting, in which the test controls are left free. The file reads
+``/opt/signoff/sdc.tcl`` of the sign-off command for the mean clock arrival,
+so your timing tool needs that command installed. The SPEF is the nominal
+extraction. Sign-off derives its slow and fast parasitics from it by scaling
+every wire capacitance by 1.12 and 0.88, with resistance unchanged. Apply
+the same scaling to time the block at those corners as sign-off does.
+
+Each Liberty view is written in a session of its own. With several corners
+loaded in one session, the fast view took the slow corner's clock-to-output.
+If you regenerate the views, keep to one corner in each session.
+
+The views carry the block's timing as routed. The recorded sign-off of the
+third routed pass of revision 4 was not clean (``core_clk`` setup -1.537 ns,
+hold -0.043 ns at the fast corner), and revision 5's figures are not yet
+measured.

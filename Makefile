@@ -87,20 +87,13 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-# Each Liberty view is written in a session of its own, since with several
-# corners loaded the fast view takes the slow clock-to-output.
+# Hand-off views of both revisions: GDS, LEF, Liberty at slow and fast,
+# netlist, SPEF for each sign-off corner and SDC for each mode
 VIEWS := $(BUILD)/views
 views: finish
-	for corner in slow fast; do \
-		$(ORFS) FLOW_VARIANT=$(FINAL) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
-	mkdir -p $(VIEWS)
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/anguilla_occ.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/anguilla_occ.v
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/anguilla_occ.spef
-	cp $(FINAL_RESULTS)/anguilla_occ.lef $(FINAL_RESULTS)/anguilla_occ_slow.lib $(FINAL_RESULTS)/anguilla_occ_fast.lib $(VIEWS)/
-	cp flow/constraints/anguilla_occ.sdc $(VIEWS)/anguilla_occ.sdc
+	$(MAKE) --no-print-directory eco-layout
+	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh $(FINAL) $(VIEWS)/base
+	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh eco $(VIEWS)/eco
 
 # Timing report of a stage's database
 STAGE ?= 3_place

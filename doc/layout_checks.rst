@@ -186,6 +186,111 @@ endpoint is ``pass_out[i]``, it crosses exactly two flops, both clocked from
 way fails the bit. The check prints the number of bits checked, which must be
 144.
 
+Revision against the base
+-------------------------
+
+The band threshold revision is made on the base's routed database, and
+``scripts/check_eco.tcl`` compares the revision's ``6_final.odb`` with the
+base's. The sign-off command keeps the ports, pins, outline and clock tree of
+the base through its ``[frozen]`` table, and this script judges what the
+revision must leave alone apart from those. You run it as follows:
+
+.. code-block:: shell
+
+   CHECK_ODB=build/flow/results/ihp-sg13g2/anguilla_occ/eco/6_final.odb \
+   CHECK_BASE=build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb \
+   openroad -no_init -no_splash -exit scripts/check_eco.tcl
+
+The revision is read as the design and the base into a second odb database in
+the same session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - judged on
+     - passes when
+   * - SRAM macros
+     - every macro of either database
+     - present in both, with the same master, location and orientation
+   * - power grid
+     - special wires of ``VDD`` and ``VSS``
+     - the same shapes, each taken as its layer (or via) and box
+   * - pass-through flops
+     - every flop of the base named ``u_pass_through.*``
+     - present, with the same master, location and orientation
+   * - new flops
+     - every flop of the revision whose name is not in the base
+     - see below
+
+A new flop must be a spare flop of ``u_config`` or ``u_fetch_ctrl`` renamed in
+place, such as ``u_config.band_threshold[0]$_DFFE_PN0P_``. Renaming keeps the
+instance's database id, so the script finds the spare as the missing
+``<unit>_spare_flop_<n>`` with the same id, and a flop without one fails. Its
+``CLK`` must be on a net driven by a ``clkbuf_*`` cell of the base, with at
+most 8 sinks, and the spare must have been on the same net and buffer in the
+base. Its ``SCD`` must be on a net driven by a port or by a cell other than a
+tie cell, which places the flop on a scan chain.
+
+The script also prints the cells added, removed, moved (location or
+orientation) and resized (master) against the base. Fillers are left out,
+because the revision removes and refills them all, and a renamed spare counts
+as one cell added and one removed. These counts are not judged here, since the
+sign-off command holds cells added and moved to 400.
+
+Every problem is printed as a ``FAIL`` line (the first 20 of each check),
+followed by a ``PASS`` or ``FAIL`` line for the check. The last line is
+``ECO CHECK PASS`` or ``ECO CHECK FAIL``, and the script exits with 1 on any
+failure or when either database cannot be read.
+
+``scripts/check_eco_test.sh base.odb revision.odb`` runs the check on the
+revision, which must pass, and on copies of it with one fault each, which must
+fail with the expected message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - message
+   * - ``sram_moved``
+     - the first SRAM moved 10 um east
+     - ``8 SRAM macros in the base, 1 changed``
+   * - ``pass_moved``
+     - ``u_pass_through.stage2[7]`` moved one row up
+     - ``288 pass-through flops in the base, 1 changed``
+   * - ``pass_resized``
+     - ``u_pass_through.stage1[100]`` resized to ``sg13g2_sdfrbpq_2``
+     - ``288 pass-through flops in the base, 1 changed``
+   * - ``grid_strap``
+     - a ``Metal5`` strap of ``VDD`` copied 1 um higher
+     - ``VDD and VSS: 47585 shapes in the base, 1 differ``
+   * - ``other_leaf``
+     - a threshold flop moved to a ``mem_clk`` leaf
+     - ``left the leaf of u_config_spare_flop_2``
+   * - ``fanout``
+     - flops added to a threshold flop's leaf up to 9 sinks
+     - ``above 8 sinks``
+   * - ``scan_open``
+     - a threshold flop's ``SCD`` left open
+     - ``has no scan input``
+   * - ``scan_tied``
+     - a threshold flop's ``SCD`` moved to the spare tie net of ``u_fetch_ctrl``
+     - ``which is undriven or tied``
+   * - ``not_spare``
+     - a flop created on a threshold flop's leaf
+     - ``eco_extra_flop is not a renamed spare flop``
+   * - ``no_base``
+     - ``CHECK_BASE`` names no file
+     - ``CHECK_BASE is not set or names no readable database``
+
+The messages above were seen with an earlier routed base and a copy of it on
+which ``eco/band_threshold.tcl`` had been run without the reroute. That copy
+passed with 3 new flops, all renamed from ``u_config_spare_flop_0`` to ``2``
+on leaves of 6 and 7 sinks. The not-spare case first passed, because the
+added flop stood at a spare's location and the spare was matched by location
+as well, so the match was reduced to the database id.
+
 Limits
 ------
 

@@ -42,5 +42,14 @@ eco-layout: eco-synth
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco
 eco-signoff: eco-layout
 	signoff run signoff/anguilla_occ_eco.toml --out $(BUILD)/signoff/eco --record
-	$(MAKE) --no-print-directory scan-flush check-layout check-pins \
+	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-eco \
 		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef
+
+# Revision against the base: SRAMs, grid, pass-through flops, new flops
+.PHONY: check-eco check-eco-test
+check-eco:
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_BASE=$(FINAL_RESULTS)/6_final.odb \
+		openroad -no_init -no_splash -exit scripts/check_eco.tcl
+
+check-eco-test:
+	scripts/check_eco_test.sh $(FINAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb

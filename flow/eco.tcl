@@ -47,8 +47,14 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 }
 
 # Repair setup by sizing on the extracted wires
-# No cell is added, since a buffer would split a routed net.
+# Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's
+# nets would be timed without wires until the reroute.
 repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
+
+# Repair hold on the extracted fast corner
+# A hold buffer splits a routed net, and both halves are rerouted below with
+# the other touched nets.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min

@@ -48,7 +48,9 @@ finish: route
 ECO_EDITS ?=
 eco-stage:
 	ECO_FROM=$(ECO_FROM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	scripts/spef_opens.py $(RESULTS)/5_eco_before.spef --out $(RESULTS)/5_eco_opens.txt
 	ECO_FROM=$(ECO_FROM) ECO_EDITS=$(ECO_EDITS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	scripts/spef_opens.py $(RESULTS)/5_eco_after.spef --fail
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -90,9 +90,76 @@ Revision 4 routed to 800,430 um2 of cells in that core, 54.7% with the SRAMs
    * - die, with the same margins
      - 2,085.12 x 1,315.44 um
 
-``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` carry these figures. If
-the cell area moves by more than a few percent, you redo this table and those
-two settings.
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` carry these figures, and
+the limits hold the die area from here on.
+
+Revision 5 adds 1,068 flops (the M stage of the edge detector, the registered
+ring select and its slot copies), and the outline stays. Its routed layout
+(``runs/route_rev5.rst``, variant ``final``) holds the cells below, counted by
+``scripts/cell_classes.tcl``. Fill cells, SRAMs and the die's empty rows are
+left out.
+
+.. list-table:: Revision 5, routed
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - logic gates
+     - 25,984
+     - 246,907
+   * - inverters
+     - 4,065
+     - 22,587
+   * - scan flops
+     - 6,344
+     - 402,906
+   * - clock gates
+     - 16
+     - 494
+   * - spare cells
+     - 58
+     - 1,183
+   * - buffers from timing-driven placement
+     - 5,662
+     - 48,165
+   * - fanout buffers (limit of 8)
+     - 1,181
+     - 8,729
+   * - other repair and port buffers
+     - 568
+     - 4,909
+   * - hold buffers
+     - 1,210
+     - 19,759
+   * - clock tree buffers
+     - 2,174
+     - 90,794
+   * - tie cells
+     - 1,068
+     - 7,751
+   * - antenna diodes
+     - 125
+     - 680
+   * - all placed cells
+     - 48,455
+     - 854,865
+
+The function takes 36,462 cells (gates, inverters, flops, clock gates and
+spares), 17% more than the plan's 31,000, because the RTL revisions added
+registers and the tag compares. The other 11,993 cells serve timing, the
+clock tree, the fanout limit of 8 and the constants. The plan's figure is
+kept as the planning estimate, and this table is the account of the layout.
+
+Synthesis gives every constant pin its own tie cell, and revision 4 placed
+4,127 of them, mostly for the reset pins of flops without a reset. After
+global placement ``flow/ties.tcl`` lets one tie cell drive up to eight pins
+within a 40 um grid cell, which leaves 1,068 (4,395 removed on this run).
+
+With the SRAMs the utilization is 54.0% of the core, against the plan's 52%.
+The cell area grew by a factor of 1.165 from global placement
+(733,546 um2) to routing and 1.151 from the repaired placement, and
+``scripts/check_floorplan.tcl`` uses 1.17 and 1.15 for its estimates.
 
 Bands
 -----

@@ -78,20 +78,21 @@ proc eco_output {inst pin name} {
     return $net
 }
 
-# Collect the flops that a pin reaches through logic
-proc eco_reach {iterm} {
+# Collect the flops that a pin reaches through logic, at most depth gates deep
+proc eco_reach {iterm {depth 1000000}} {
     set seen {}
     set flops {}
-    set queue [list $iterm]
+    set queue [list [list $iterm 1]]
     while {[llength $queue]} {
-        set queue [lassign $queue sink]
+        set queue [lassign $queue entry]
+        lassign $entry sink level
         set inst [$sink getInst]
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} {
             dict set flops [$inst getName] 1
             continue
         }
-        if {[dict exists $seen [$inst getName]]} {
+        if {[dict exists $seen [$inst getName]] || $level > $depth} {
             continue
         }
         dict set seen [$inst getName] 1
@@ -101,7 +102,7 @@ proc eco_reach {iterm} {
             }
             foreach next [[$output getNet] getITerms] {
                 if {[$next isInputSignal]} {
-                    lappend queue $next
+                    lappend queue [list $next [expr {$level + 1}]]
                 }
             }
             if {[llength [[$output getNet] getBTerms]]} {
@@ -226,87 +227,140 @@ eco_connect $cell B $wide
 set band_block [eco_output $cell X eco_band_block]
 
 # Move every decision use of the band class onto the gated class
-# The class stays where it only reaches bit 17 of a result header (the class
-# that the result reports) or its own hold path in the D register. A gate
-# whose output feeds both kinds of sink is copied, and the copy takes the
-# gated class and the decision sinks.
+# The class stays where it is data: where a sink reaches only bit 17 of a
+# result header (the class that the result reports) or the D register's own
+# hold path. A sink whose gates within three levels reach no such register is
+# a decision use and takes the gated class. Buffers and inverters are
+# followed, with a copy on the gated side, and a gate that feeds both kinds
+# of sink is copied, the copy taking the gated class and the decision sinks.
 proc eco_data_only {reached} {
     if {![llength $reached]} {
         return 0
     }
     foreach name $reached {
-        if {![regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] && ![regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]} {
+        if {![eco_data_flop $name]} {
             return 0
         }
     }
     return 1
 }
 
-set moved 0
-set kept 0
-set copied 0
-foreach iterm [$class getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $cell} {
-        continue
-    }
+proc eco_data_flop {name} {
+    return [expr {[regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] || [regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]}]
+}
+
+proc eco_kind {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential]} {
-        incr kept
-        continue
+        return keep
     }
-    set output NULL
+    if {[eco_data_only [eco_reach $iterm]]} {
+        return keep
+    }
+    set near 0
+    foreach name [eco_reach $iterm 3] {
+        if {[eco_data_flop $name]} {
+            set near 1
+        }
+    }
+    if {!$near} {
+        return move
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        return descend
+    }
+    return split
+}
+
+proc eco_output_of {inst} {
     foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal]} {
-            set output $pin
+            return $pin
         }
     }
-    set data {}
-    set decision {}
-    foreach branch [[$output getNet] getITerms] {
-        if {![$branch isInputSignal]} {
-            continue
-        }
-        if {[eco_data_only [eco_reach $branch]]} {
-            lappend data $branch
-        } else {
-            lappend decision $branch
-        }
-    }
-    if {![llength $decision]} {
-        incr kept
-        continue
-    }
-    if {![llength $data]} {
-        $iterm disconnect
-        $iterm connect $band_block
-        incr moved
-        puts "band threshold: [$inst getName]/[[$iterm getMTerm] getName] takes the gated class"
-        continue
-    }
+    eco_fail "[$inst getName] has no output"
+}
 
-    # Copy the gate beside the original
-    set copy [odb::dbInst_create $block [$inst getMaster] eco_band_[$inst getName]]
+# Copy a gate beside the original with one input on another net
+proc eco_copy {inst iterm net} {
+    set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] eco_band_[$inst getName]]
     lassign [$inst getLocation] x y
     $copy setLocation $x $y
     $copy setOrient [$inst getOrient]
     $copy setPlacementStatus PLACED
     foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$pin isOutputSignal] || [$net isSpecial]} {
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || [$pin isOutputSignal] || [$pin_net isSpecial]} {
             continue
         }
-        set name [[$pin getMTerm] getName]
-        [$copy findITerm $name] connect [expr {$pin eq $iterm ? $band_block : $net}]
+        [$copy findITerm [[$pin getMTerm] getName]] connect [expr {$pin eq $iterm ? $net : $pin_net}]
     }
-    set split [eco_output $copy [[$output getMTerm] getName] eco_band_[$inst getName]_out]
-    foreach branch $decision {
-        $branch disconnect
-        $branch connect $split
+    set output [eco_output_of $inst]
+    set out [eco_output $copy [[$output getMTerm] getName] eco_band_[$inst getName]_out]
+    incr ::eco_copies
+    return [list $copy $out]
+}
+
+proc eco_split_net {old new gate} {
+    foreach iterm [$old getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} {
+            continue
+        }
+        set inst [$iterm getInst]
+        switch [eco_kind $iterm] {
+            keep {
+                incr ::eco_kept
+            }
+            move {
+                $iterm disconnect
+                $iterm connect $new
+                incr ::eco_moved
+                puts "band threshold: [$inst getName]/[[$iterm getMTerm] getName] takes the gated class"
+            }
+            descend {
+                lassign [eco_copy $inst $iterm $new] copy out
+                eco_split_net [[eco_output_of $inst] getNet] $out NULL
+                if {[llength [$out getITerms]] <= 1} {
+                    odb::dbInst_destroy $copy
+                    odb::dbNet_destroy $out
+                    incr ::eco_copies -1
+                } else {
+                    puts "band threshold: [$inst getName] followed, its copy drives the gated side"
+                }
+            }
+            split {
+                lassign [eco_copy $inst $iterm $new] copy out
+                set output [[eco_output_of $inst] getNet]
+                set moved 0
+                foreach branch [$output getITerms] {
+                    if {![$branch isInputSignal]} {
+                        continue
+                    }
+                    set reached [eco_reach $branch]
+                    if {[eco_data_only $reached]} {
+                        continue
+                    }
+                    foreach name $reached {
+                        if {[eco_data_flop $name]} {
+                            eco_fail "[$inst getName] feeds [[$branch getInst] getName], which reaches both kinds of register"
+                        }
+                    }
+                    $branch disconnect
+                    $branch connect $out
+                    incr moved
+                }
+                puts "band threshold: [$inst getName] copied for $moved decision sinks"
+            }
+        }
     }
-    incr copied
-    puts "band threshold: [$inst getName] copied for [llength $decision] decision sinks, [llength $data] header sinks kept"
 }
-if {$moved + $copied == 0} {
-    eco_fail "no decision use of d_class\[1\] found"
+
+set ::eco_moved 0
+set ::eco_kept 0
+set ::eco_copies 0
+eco_split_net $class $band_block $cell
+if {$::eco_moved + $::eco_copies == 0} {
+    eco_fail "no decision use of d_class\\[1\\] found"
 }
-puts "band threshold: $moved pins moved to the gated class, $copied gates copied, $kept kept"
+puts "band threshold: $::eco_moved pins moved to the gated class, $::eco_copies gates copied, $::eco_kept kept"

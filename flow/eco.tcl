@@ -46,6 +46,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     source $::env(ECO_EDITS)
 }
 
+# Repair slew, capacitance and fanout on the extracted wires
+# Sign-off reads the slow corner's wires with 12% more capacitance than the
+# global-route estimate that the last repair saw, which left long nets from
+# single-strength drivers over the limits.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair setup by sizing on the extracted wires
 # Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's
 # nets would be timed without wires until the reroute.
@@ -82,6 +88,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set opens_file $::env(RESULTS_DIR)/5_eco_opens.txt
+if {![file exists $opens_file]} {
+    error "eco: $opens_file is missing, run scripts/spef_opens.py on the extraction first"
+}
+set opens_in [open $opens_file]
+foreach net_name [split [string trim [read $opens_in]] "\n"] {
+    if {$net_name ne ""} {
+        if {[$block findNet $net_name] eq "NULL"} {
+            error "eco: open net $net_name is not in the design"
+        }
+        dict set reroute $net_name open
+    }
+}
+close $opens_in
 if {[env_var_exists_and_non_empty ECO_NETS]} {
     foreach net_name $::env(ECO_NETS) {
         if {[$block findNet $net_name] eq "NULL"} {

@@ -42,9 +42,10 @@ result [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, aspect 
 
 # Utilization: cell and macro area over the core, 52 +- 3 %
 # Before the clock tree the cell area is grown to its routed size, so that a
-# placed database is judged against the final target. The third routed pass
-# of revision 4 grew by 1.25 from global placement and by 1.15 from the
-# repaired placement (runs/route_rev4.rst).
+# placed database is judged against the final target. Revision 5's routed
+# layout grew by 1.165 from global placement and by 1.151 from the repaired
+# placement (runs/route_rev5.rst), once timing-driven placement buffered in
+# global placement and tie cells were shared.
 set cell_area 0.0
 set macro_area 0.0
 set tree_built 0
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set growth [expr {$tree_built ? 1.0 : ($repaired ? 1.15 : 1.25)}]
+set growth [expr {$tree_built ? 1.0 : ($repaired ? 1.15 : 1.17)}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
 puts "utilization"

@@ -41,7 +41,11 @@ route: grt
 # variant of its own, which sign-off reads.
 FINAL ?= final
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FINAL)
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow/setup.tcl scripts/spef_opens.py
 finish: route
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
+
+$(FINAL_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(VARIANT) ECO_EDITS=
 
 # Routed-database ECO: parasitics, edits and repair, reroute, fill and GDS
@@ -92,8 +96,7 @@ signoff: finish
 # Hand-off views of both revisions: GDS, LEF, Liberty at slow and fast,
 # netlist, SPEF for each sign-off corner and SDC for each mode
 VIEWS := $(BUILD)/views
-views: finish
-	$(MAKE) --no-print-directory eco-layout
+views: finish eco-layout
 	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh $(FINAL) $(VIEWS)/base
 	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh eco $(VIEWS)/eco
 

@@ -34,12 +34,16 @@ eco-synth: eco-apply
 
 # Layout of the revision on the finished base
 .PHONY: eco-layout eco-signoff
-eco-layout: eco-synth
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco
+eco-layout: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl eco/rtl.patch $(ECO_SCRIPTS)
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=$(FINAL) \
 		ECO_EDITS=$(CURDIR)/eco/band_threshold.tcl
 
 # Sign-off of the revision, with the project's own layout checks
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco
 eco-signoff: eco-layout
 	signoff run signoff/anguilla_occ_eco.toml --out $(BUILD)/signoff/eco --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-eco \

@@ -46,6 +46,75 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     source $::env(ECO_EDITS)
 }
 
+# Move far register sinks from branch nets onto leaves
+# The tree builder hangs a few registers straight on a branch buffer, up to
+# 370 um from it, and their clock pins then miss the 150 ps slew limit at the
+# typical corner. Each goes to the nearest free leaf of its clock that is not
+# gated and not kept for the band threshold revision.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sample NULL
+    set reserved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set sample $iterm
+            if {[string match u_config.* [[$iterm getInst] getName]] || [string match u_fetch_ctrl.* [[$iterm getInst] getName]]} {
+                set reserved 1
+            }
+        }
+    }
+    if {$sample ne "NULL" && !$reserved && ![behind_clock_gate $sample]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst $net $x $y [clock_port $sample]]
+    }
+}
+set moved_sinks 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set far [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$far <= [to_dbu 100] || [behind_clock_gate $iterm]} {
+            continue
+        }
+        set port [clock_port $iterm]
+        set best {}
+        set best_distance {}
+        foreach leaf $leaves {
+            lassign $leaf buffer leaf_net lx ly clock
+            if {$clock ne $port || [llength [$leaf_net getITerms]] > 8} {
+                continue
+            }
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq {} || $best_distance >= $far} {
+            puts "eco: no nearer free leaf for [$inst getName], left [format %.1f [to_um $far]] um from its branch buffer"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved_sinks
+        puts [format "eco: %s moved from %s to %s, %.1f um away" [$inst getName] [$net getName] [[lindex $best 1] getName] [to_um $best_distance]]
+    }
+}
+puts "eco: $moved_sinks far register sinks moved onto leaves"
+
 # Repair slew, capacitance and fanout on the extracted wires
 # Sign-off reads the slow corner's wires with 12% more capacitance than the
 # global-route estimate that the last repair saw, which left long nets from

@@ -41,7 +41,7 @@ route: grt
 # variant of its own, which sign-off reads.
 FINAL ?= final
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FINAL)
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow/setup.tcl scripts/spef_opens.py
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_reroute.tcl flow/rc.tcl flow/setup.tcl scripts/spef_opens.py
 finish: route
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 
@@ -54,7 +54,11 @@ eco-stage:
 	ECO_FROM=$(ECO_FROM) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	scripts/spef_opens.py $(RESULTS)/5_eco_before.spef --out $(RESULTS)/5_eco_opens.txt
 	ECO_FROM=$(ECO_FROM) ECO_EDITS=$(ECO_EDITS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	scripts/spef_opens.py $(RESULTS)/5_eco_after.spef --fail
+	scripts/spef_opens.py $(RESULTS)/5_eco_after.spef --out $(RESULTS)/5_eco_opens_after.txt
+	if [ -s $(RESULTS)/5_eco_opens_after.txt ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_eco_reroute || exit 1; \
+		scripts/spef_opens.py $(RESULTS)/5_eco_after.spef --fail || exit 1; \
+	fi
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -25,12 +25,14 @@ step() {
 
 step model make model-test
 step cases make cases-check
+step eco-model make eco-model-test
 step xcheck make xcheck
 step function signoff run signoff/anguilla_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make ci-place
 step early make early
 step floorplan make check-floorplan
 step scan make scan-flush DB=build/flow/results/ihp-sg13g2/anguilla_occ/ci/3_3_place_gp.odb
+step pins make check-pins DB=build/flow/results/ihp-sg13g2/anguilla_occ/ci/3_3_place_gp.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -93,7 +93,7 @@ early:
 
 # Full sign-off of the base revision, with the project's own layout checks
 signoff: finish
-	signoff run signoff/anguilla_occ.toml --out $(BUILD)/signoff/full --record
+	signoff run signoff/anguilla_occ.toml -j $(THREADS) --out $(BUILD)/signoff/full --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 

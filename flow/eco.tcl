@@ -115,11 +115,99 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_sinks far register sinks moved onto leaves"
 
-# Repair slew, capacitance and fanout on the extracted wires
+# Size up the drivers of pins over the slew or capacitance limits
 # Sign-off reads the slow corner's wires with 12% more capacitance than the
 # global-route estimate that the last repair saw, which left long nets from
-# single-strength drivers over the limits.
-repair_design -slew_margin 10 -cap_margin 10
+# single-strength drivers over the limits. repair_design on the extracted
+# wires placed its new buffers badly, so drivers are only resized here, which
+# keeps every wire and its extraction. A clock pin counts as over above
+# 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
+set_max_transition 0.19 -clock_path [all_clocks]
+proc eco_violating_drivers {} {
+    with_output_to_variable violators {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set drivers {}
+    foreach line [split $violators "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]]
+        if {$pin eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver [$iterm getNet]]}]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] $driver
+        }
+    }
+    return $drivers
+}
+
+proc eco_next_size {inst} {
+    if {![regexp {^(sg13g2_.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        return ""
+    }
+    foreach bigger {2 4 8 16} {
+        if {$bigger > $size && [[ord::get_db] findMaster $family$bigger] ne "NULL"} {
+            return $family$bigger
+        }
+    }
+    return ""
+}
+
+# Resize while the extraction still holds
+for {set round 1} {$round <= 4} {incr round} {
+    set resized 0
+    dict for {name driver} [eco_violating_drivers] {
+        set bigger [eco_next_size [$driver getInst]]
+        if {$bigger ne ""} {
+            replace_cell $name $bigger
+            incr resized
+        }
+    }
+    puts "eco: slew and capacitance round $round, $resized drivers resized"
+    if {$resized == 0} {
+        break
+    }
+}
+
+# Buffer the nets whose drivers have no stronger size
+# The buffer stands halfway from the driver to the loads' centre, so that
+# neither part of the net is long. It is placed once, since the new nets
+# have no extraction to judge it by until the reroute.
+set buffered 0
+dict for {name driver} [eco_violating_drivers] {
+    set net [$driver getNet]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        puts "eco: [$net getName] left over its limit, driven by $name"
+        continue
+    }
+    set count 0
+    set cx 0
+    set cy 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [$load getAvgXY] found lx ly
+            incr cx $lx
+            incr cy $ly
+            incr count
+        }
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$count == 0 || $sta_net eq ""} {
+        puts "eco: [$net getName] left over its limit, driven by $name"
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set bx [to_um [expr {($dx + $cx / $count) / 2}]]
+    set by [to_um [expr {($dy + $cy / $count) / 2}]]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $bx $by] \
+        -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
+}
+puts "eco: $buffered nets buffered for slew or capacitance"
 
 # Repair setup by sizing on the extracted wires
 # Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's

@@ -22,6 +22,10 @@ if {![llength $names]} {
 # extraction reads as open, and it took the same path again in place. A tie
 # cell a few sites away gets another path.
 remove_fillers
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
 set moved {}
 foreach net_name $names {
     set net [$block findNet $net_name]
@@ -37,19 +41,29 @@ foreach net_name $names {
     }
 }
 detailed_placement
-puts "eco: moved tie cells $moved"
+
+# Take in every cell that the legalization moved
+foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+        if {[lsearch -exact $moved [$inst getName]] < 0} {
+            lappend moved [$inst getName]
+        }
+    }
+}
+puts "eco: moved cells $moved"
 
 # Take their wires off and route them again
 global_route -start_incremental
-foreach net_name $names {
-    set net [$block findNet $net_name]
-    foreach iterm [$net getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial] && [[$other getNet] getWire] ne "NULL" && [lsearch -exact $moved [[$iterm getInst] getName]] >= 0} {
-                odb::dbWire_destroy [[$other getNet] getWire]
-            }
+foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
+}
+foreach net_name $names {
+    set net [$block findNet $net_name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }

@@ -185,3 +185,63 @@ The following were not run or remain open:
 * The slack was not split by corner.
 * The 16 reported nets come from one run at 4 threads. A count of 42 from
   another run was not reproduced.
+
+The stage on revision 5
+-----------------------
+
+On revision 5 the stage is part of ``make finish``: it reads the routed base
+(variant ``base``) and writes the variant ``final`` that sign-off reads. The
+first sign-off of that layout (every group but DRC) found four things that
+the flow had left, and the stage now repairs each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off finding
+     - cause
+     - step added
+   * - parasitics: ``u_config_spare_tie_net`` partial
+     - the base route left the net in two pieces (45 and 9 pins)
+     - ``scripts/spef_opens.py`` lists every net whose resistor network does
+       not join its pins, and the stage reroutes them
+   * - electrical: 45 pins over slew, one over capacitance, at slow
+     - the last repair saw the global-route estimate, 12% below sign-off's
+       slow-corner capacitance, and long nets from single-strength drivers
+     - ``repair_design`` with 10% margins on the extracted wires
+   * - clocks: 211 ps of clock slew at typical on four registers
+     - the tree builder hung registers straight on branch buffers, up to
+       370 um away
+     - registers over 100 um from a branch buffer move to the nearest leaf
+       with room (nine on this layout)
+   * - hold at fast: -0.04 ns after routing
+     - routed wires below the global-route estimate
+     - ``repair_timing -hold`` with the flow's 0.05 ns margin
+
+After the reroute the extraction found one net open again: ``net743``, a
+tie cell to eight BIST pins of ``u_win_prev_hi``. The router had joined the
+tie cell's Metal2 wire onto the Metal3 trunk across the pins through an
+overlapping piece without a junction, and a second route in place took the
+same path. ``flow/eco_reroute.tcl`` now moves the tie cell of such a net by
+ten sites and routes the net again, after which no net was open. On the
+recorded layout that reroute ran twice, the first time without the move (it
+was added after that run); a clean build runs it once.
+
+The stage's own figures on revision 5, from ``5_5_eco.log`` (both corners in
+one session, so setup is the slow corner's and hold the fast corner's):
+
+.. code-block:: text
+
+   before:   worst slack max -0.16   worst slack min -0.04   tns max -1.56
+   [INFO RSZ-0034] Found 32 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+   [INFO RSZ-0038] Inserted 19 buffers in 38 nets.
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   eco: 9 far register sinks moved onto leaves
+   eco: rerouting 889 nets (touched 888 open 1)
+   eco: detailed route took 394 s with 0 violations
+
+The session's last report read -1.20 ns after the reroute. It is wrong: the
+same database and SPEF read in a session of its own
+(``scripts/timing_gap.tcl``, SDC after the corner parasitics) gave +0.066 ns
+setup and +0.017 ns hold, and sign-off's figures are in
+:doc:`route_rev5`. The stage's report is kept for the record but not used.

@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
     }
 }
 set moved_sinks 0
+set gated_far {}
 foreach net [$block getNets] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
@@ -86,7 +87,13 @@ foreach net [$block getNets] {
         }
         lassign [$inst getLocation] x y
         set far [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$far <= [to_dbu 100] || [behind_clock_gate $iterm]} {
+        if {$far <= [to_dbu 100]} {
+            continue
+        }
+        if {[behind_clock_gate $iterm]} {
+            if {$far > [to_dbu 190]} {
+                dict lappend gated_far [$net getName] $iterm
+            }
             continue
         }
         set port [clock_port $iterm]
@@ -115,6 +122,29 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_sinks far register sinks moved onto leaves"
 
+# Buffer the far registers behind a clock gate
+# A gated tree has no other leaf of its own nearby, so registers over 190 um
+# from their buffer (the ones that came out over 150 ps at typical) get a
+# clock buffer of their own beside them.
+set clock_buffers 0
+dict for {net_name iterms} $gated_far {
+    set pins {}
+    set cx 0
+    set cy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr cx $x
+        incr cy $y
+        lappend pins [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} "[[$iterm getInst] getName]/CLK"]]
+    }
+    set count [llength $iterms]
+    incr clock_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+        -location [list [to_um [expr {$cx / $count}]] [to_um [expr {$cy / $count}]]] \
+        -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+    puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
+}
+
 # Size up the drivers of pins over the slew or capacitance limits
 # Sign-off reads the slow corner's wires with 12% more capacitance than the
 # global-route estimate that the last repair saw, which left long nets from
@@ -123,6 +153,8 @@ puts "eco: $moved_sinks far register sinks moved onto leaves"
 # keeps every wire and its extraction. A clock pin counts as over above
 # 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
 set_max_transition 0.19 -clock_path [all_clocks]
+set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
 proc eco_violating_drivers {} {
     with_output_to_variable violators {
         report_check_types -max_slew -max_capacitance -violators
@@ -174,9 +206,10 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Buffer the nets whose drivers have no stronger size
-# The buffer stands halfway from the driver to the loads' centre, so that
-# neither part of the net is long. It is placed once, since the new nets
-# have no extraction to judge it by until the reroute.
+# The buffer stands a sixth of the way from the driver to the loads' centre,
+# so that the weak driver sees a short wire and the buffer drives the rest.
+# It is placed once, since the new nets have no extraction to judge it by
+# until the reroute.
 set buffered 0
 dict for {name driver} [eco_violating_drivers] {
     set net [$driver getNet]
@@ -201,8 +234,8 @@ dict for {name driver} [eco_violating_drivers] {
         continue
     }
     lassign [$driver getAvgXY] found dx dy
-    set bx [to_um [expr {($dx + $cx / $count) / 2}]]
-    set by [to_um [expr {($dy + $cy / $count) / 2}]]
+    set bx [to_um [expr {(5 * $dx + $cx / $count) / 6}]]
+    set by [to_um [expr {(5 * $dy + $cy / $count) / 6}]]
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $bx $by] \
         -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
@@ -216,8 +249,9 @@ repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 
 # Repair hold on the extracted fast corner
 # A hold buffer splits a routed net, and both halves are rerouted below with
-# the other touched nets.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# the other touched nets. The margin is twice the flow's, since an SRAM
+# address pin came out 1.6 ps short after the reroute with 0.05 ns.
+repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min

@@ -40,7 +40,7 @@ eco-layout: finish
 
 $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl eco/rtl.patch $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=$(FINAL) \
+	ECO_REPAIR=0 $(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=$(FINAL) \
 		ECO_EDITS=$(CURDIR)/eco/band_threshold.tcl
 
 # Sign-off of the revision, with the project's own layout checks

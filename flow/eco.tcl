@@ -46,201 +46,209 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     source $::env(ECO_EDITS)
 }
 
-# Move far register sinks from branch nets onto leaves
-# The tree builder hangs a few registers straight on a branch buffer, up to
-# 370 um from it, and their clock pins then miss the 150 ps slew limit at the
-# typical corner. Each goes to the nearest free leaf of its clock that is not
-# gated and not kept for the band threshold revision.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm X] getNet]
-    set sample NULL
-    set reserved 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set sample $iterm
-            if {[string match u_config.* [[$iterm getInst] getName]] || [string match u_fetch_ctrl.* [[$iterm getInst] getName]]} {
-                set reserved 1
+# Repair the clock sinks, slew and capacitance of the base
+# A functional ECO (ECO_REPAIR = 0) keeps the clock tree and adds no cells
+# beyond its own logic and the timing repair below.
+if {![env_var_equals ECO_REPAIR 0]} {
+    # Move far register sinks from branch nets onto leaves
+    # The tree builder hangs a few registers straight on a branch buffer, up to
+    # 370 um from it, and their clock pins then miss the 150 ps slew limit at the
+    # typical corner. Each goes to the nearest free leaf of its clock that is not
+    # gated and not kept for the band threshold revision.
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set sample NULL
+        set reserved 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set sample $iterm
+                if {[string match u_config.* [[$iterm getInst] getName]] || [string match u_fetch_ctrl.* [[$iterm getInst] getName]]} {
+                    set reserved 1
+                }
             }
         }
+        if {$sample ne "NULL" && !$reserved && ![behind_clock_gate $sample]} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $inst $net $x $y [clock_port $sample]]
+        }
     }
-    if {$sample ne "NULL" && !$reserved && ![behind_clock_gate $sample]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $inst $net $x $y [clock_port $sample]]
-    }
-}
-set moved_sinks 0
-set gated_far {}
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] dx dy
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+    set moved_sinks 0
+    set gated_far {}
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set far [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$far <= [to_dbu 100]} {
-            continue
-        }
-        if {[behind_clock_gate $iterm]} {
-            if {$far > [to_dbu 190]} {
-                dict lappend gated_far [$net getName] $iterm
-            }
-            continue
-        }
-        set port [clock_port $iterm]
-        set best {}
-        set best_distance {}
-        foreach leaf $leaves {
-            lassign $leaf buffer leaf_net lx ly clock
-            if {$clock ne $port || [llength [$leaf_net getITerms]] > 8} {
+        lassign [[$driver getInst] getLocation] dx dy
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
                 continue
             }
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq {} || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
+            lassign [$inst getLocation] x y
+            set far [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$far <= [to_dbu 100]} {
+                continue
+            }
+            if {[behind_clock_gate $iterm]} {
+                if {$far > [to_dbu 190]} {
+                    dict lappend gated_far [$net getName] $iterm
+                }
+                continue
+            }
+            set port [clock_port $iterm]
+            set best {}
+            set best_distance {}
+            foreach leaf $leaves {
+                lassign $leaf buffer leaf_net lx ly clock
+                if {$clock ne $port || [llength [$leaf_net getITerms]] > 8} {
+                    continue
+                }
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq {} || $best_distance >= $far} {
+                puts "eco: no nearer free leaf for [$inst getName], left [format %.1f [to_um $far]] um from its branch buffer"
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+            incr moved_sinks
+            puts [format "eco: %s moved from %s to %s, %.1f um away" [$inst getName] [$net getName] [[lindex $best 1] getName] [to_um $best_distance]]
+        }
+    }
+    puts "eco: $moved_sinks far register sinks moved onto leaves"
+
+    # Buffer the far registers behind a clock gate
+    # A gated tree has no other leaf of its own nearby, so registers over 190 um
+    # from their buffer (the ones that came out over 150 ps at typical) get a
+    # clock buffer of their own beside them.
+    set clock_buffers 0
+    dict for {net_name iterms} $gated_far {
+        set pins {}
+        set cx 0
+        set cy 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr cx $x
+            incr cy $y
+            lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+        }
+        set count [llength $iterms]
+        if {[llength $pins] != $count} {
+            error "eco: clock pins on $net_name not found"
+        }
+        incr clock_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+            -location [list [to_um [expr {$cx / $count}]] [to_um [expr {$cy / $count}]]] \
+            -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+        puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
+    }
+
+    # Size up the drivers of pins over the slew or capacitance limits
+    # Sign-off reads the slow corner's wires with 12% more capacitance than the
+    # global-route estimate that the last repair saw, which left long nets from
+    # single-strength drivers over the limits. repair_design on the extracted
+    # wires placed its new buffers badly, so drivers are only resized here, which
+    # keeps every wire and its extraction. A clock pin counts as over above
+    # 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
+    set_max_transition 0.19 -clock_path [all_clocks]
+    set_max_transition 2.25 [current_design]
+    set_max_capacitance 0.27 [current_design]
+    proc eco_violating_drivers {} {
+        with_output_to_variable violators {
+            report_check_types -max_slew -max_capacitance -violators
+        }
+        set drivers {}
+        foreach line [split $violators "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]]
+            if {$pin eq ""} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver [$iterm getNet]]}]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] $driver
             }
         }
-        if {$best eq {} || $best_distance >= $far} {
-            puts "eco: no nearer free leaf for [$inst getName], left [format %.1f [to_um $far]] um from its branch buffer"
-            continue
-        }
-        $iterm disconnect
-        $iterm connect [lindex $best 1]
-        incr moved_sinks
-        puts [format "eco: %s moved from %s to %s, %.1f um away" [$inst getName] [$net getName] [[lindex $best 1] getName] [to_um $best_distance]]
+        return $drivers
     }
-}
-puts "eco: $moved_sinks far register sinks moved onto leaves"
 
-# Buffer the far registers behind a clock gate
-# A gated tree has no other leaf of its own nearby, so registers over 190 um
-# from their buffer (the ones that came out over 150 ps at typical) get a
-# clock buffer of their own beside them.
-set clock_buffers 0
-dict for {net_name iterms} $gated_far {
-    set pins {}
-    set cx 0
-    set cy 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr cx $x
-        incr cy $y
-        lappend pins [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} "[[$iterm getInst] getName]/CLK"]]
-    }
-    set count [llength $iterms]
-    incr clock_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
-        -location [list [to_um [expr {$cx / $count}]] [to_um [expr {$cy / $count}]]] \
-        -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
-    puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
-}
-
-# Size up the drivers of pins over the slew or capacitance limits
-# Sign-off reads the slow corner's wires with 12% more capacitance than the
-# global-route estimate that the last repair saw, which left long nets from
-# single-strength drivers over the limits. repair_design on the extracted
-# wires placed its new buffers badly, so drivers are only resized here, which
-# keeps every wire and its extraction. A clock pin counts as over above
-# 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
-set_max_transition 0.19 -clock_path [all_clocks]
-set_max_transition 2.25 [current_design]
-set_max_capacitance 0.27 [current_design]
-proc eco_violating_drivers {} {
-    with_output_to_variable violators {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    set drivers {}
-    foreach line [split $violators "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-            continue
+    proc eco_next_size {inst} {
+        if {![regexp {^(sg13g2_.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            return ""
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]]
-        if {$pin eq ""} {
-            continue
+        foreach bigger {2 4 8 16} {
+            if {$bigger > $size && [[ord::get_db] findMaster $family$bigger] ne "NULL"} {
+                return $family$bigger
+            }
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver [$iterm getNet]]}]
-        if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] $driver
-        }
-    }
-    return $drivers
-}
-
-proc eco_next_size {inst} {
-    if {![regexp {^(sg13g2_.*_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
         return ""
     }
-    foreach bigger {2 4 8 16} {
-        if {$bigger > $size && [[ord::get_db] findMaster $family$bigger] ne "NULL"} {
-            return $family$bigger
+
+    # Resize while the extraction still holds
+    for {set round 1} {$round <= 4} {incr round} {
+        set resized 0
+        dict for {name driver} [eco_violating_drivers] {
+            set bigger [eco_next_size [$driver getInst]]
+            if {$bigger ne ""} {
+                replace_cell $name $bigger
+                incr resized
+            }
+        }
+        puts "eco: slew and capacitance round $round, $resized drivers resized"
+        if {$resized == 0} {
+            break
         }
     }
-    return ""
-}
 
-# Resize while the extraction still holds
-for {set round 1} {$round <= 4} {incr round} {
-    set resized 0
+    # Buffer the nets whose drivers have no stronger size
+    # The buffer stands a sixth of the way from the driver to the loads' centre,
+    # so that the weak driver sees a short wire and the buffer drives the rest.
+    # It is placed once, since the new nets have no extraction to judge it by
+    # until the reroute.
+    set buffered 0
     dict for {name driver} [eco_violating_drivers] {
-        set bigger [eco_next_size [$driver getInst]]
-        if {$bigger ne ""} {
-            replace_cell $name $bigger
-            incr resized
+        set net [$driver getNet]
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            puts "eco: [$net getName] left over its limit, driven by $name"
+            continue
         }
-    }
-    puts "eco: slew and capacitance round $round, $resized drivers resized"
-    if {$resized == 0} {
-        break
-    }
-}
-
-# Buffer the nets whose drivers have no stronger size
-# The buffer stands a sixth of the way from the driver to the loads' centre,
-# so that the weak driver sees a short wire and the buffer drives the rest.
-# It is placed once, since the new nets have no extraction to judge it by
-# until the reroute.
-set buffered 0
-dict for {name driver} [eco_violating_drivers] {
-    set net [$driver getNet]
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        puts "eco: [$net getName] left over its limit, driven by $name"
-        continue
-    }
-    set count 0
-    set cx 0
-    set cy 0
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-            lassign [$load getAvgXY] found lx ly
-            incr cx $lx
-            incr cy $ly
-            incr count
+        set count 0
+        set cx 0
+        set cy 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] found lx ly
+                incr cx $lx
+                incr cy $ly
+                incr count
+            }
         }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$count == 0 || $sta_net eq ""} {
+            puts "eco: [$net getName] left over its limit, driven by $name"
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set bx [to_um [expr {(5 * $dx + $cx / $count) / 6}]]
+        set by [to_um [expr {(5 * $dy + $cy / $count) / 6}]]
+        incr buffered
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $bx $by] \
+            -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
     }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$count == 0 || $sta_net eq ""} {
-        puts "eco: [$net getName] left over its limit, driven by $name"
-        continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set bx [to_um [expr {(5 * $dx + $cx / $count) / 6}]]
-    set by [to_um [expr {(5 * $dy + $cy / $count) / 6}]]
-    incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $bx $by] \
-        -buffer_name eco_slew_$buffered -net_name eco_slew_${buffered}_net
+    puts "eco: $buffered nets buffered for slew or capacitance"
 }
-puts "eco: $buffered nets buffered for slew or capacitance"
 
 # Repair setup by sizing on the extracted wires
 # Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's

@@ -122,16 +122,16 @@ left out.
      - 1,183
    * - buffers from timing-driven placement
      - 5,662
-     - 48,165
+     - 49,143
    * - fanout buffers (limit of 8)
      - 1,181
-     - 8,729
+     - 8,745
    * - other repair and port buffers
-     - 568
-     - 4,909
+     - 623
+     - 6,332
    * - hold buffers
-     - 1,210
-     - 19,759
+     - 1,328
+     - 21,686
    * - clock tree buffers
      - 2,174
      - 90,794
@@ -139,15 +139,15 @@ left out.
      - 1,068
      - 7,751
    * - antenna diodes
-     - 125
-     - 680
+     - 210
+     - 1,143
    * - all placed cells
-     - 48,455
-     - 854,865
+     - 48,713
+     - 859,674
 
-The function takes 36,462 cells (gates, inverters, flops, clock gates and
-spares), 17% more than the plan's 31,000, because the RTL revisions added
-registers and the tag compares. The other 11,993 cells serve timing, the
+The function takes 36,467 cells (gates, inverters, flops, clock gates and
+spares), 18% more than the plan's 31,000, because the RTL revisions added
+registers and the tag compares. The other 12,246 cells serve timing, the
 clock tree, the fanout limit of 8 and the constants. The plan's figure is
 kept as the planning estimate, and this table is the account of the layout.
 
@@ -156,9 +156,9 @@ Synthesis gives every constant pin its own tie cell, and revision 4 placed
 global placement ``flow/ties.tcl`` lets one tie cell drive up to eight pins
 within a 40 um grid cell, which leaves 1,068 (4,395 removed on this run).
 
-With the SRAMs the utilization is 54.0% of the core, against the plan's 52%.
-The cell area grew by a factor of 1.165 from global placement
-(733,546 um2) to routing and 1.151 from the repaired placement, and
+With the SRAMs the utilization is 54.2% of the core, against the plan's 52%.
+The cell area grew by a factor of 1.17 from global placement
+(733,546 um2) to the finished layout and 1.16 from the repaired placement, and
 ``scripts/check_floorplan.tcl`` uses 1.17 and 1.15 for its estimates.
 
 Bands

@@ -13,31 +13,89 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - flow
      - stage reached
      - core_clk WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
      - decided
    * - :doc:`place_rev1_rev2`
      - ``9e300f7``, ``3ebf8e7``
      - ``3ebf8e7``
      - placement
      - -0.345, -0.322 ns
+     - -9.60, -11.99 ns
+     - not measured
+     - not routed
+     - not run
+     - not recorded
      - setup repair after placement with rebuffer chains removed; lookahead tag compare and aligned-row register
    * - :doc:`cts_rev2`
      - ``3ebf8e7``
      - ``d8baae2``
      - clock tree
      - -0.504 ns
+     - -22.07 ns
+     - not measured
+     - not routed
+     - not run
+     - not recorded
      - SRAM clocks on register leaves; both lookahead compares registered
    * - :doc:`place_rev3_rev4`
      - ``d8baae2``, ``9f0418e``
      - ``d8baae2``
      - placement, clock tree
      - -0.883, -0.062 ns placed
+     - -36.15, -0.69 ns
+     - not measured
+     - not routed
+     - not run
+     - not recorded
      - revision 3's candidate magnitudes dropped, revision 4 kept
    * - :doc:`route_rev4`
      - ``9f0418e``
      - ``455d20e``, ``73bade3``, ``6e12b05`` with the 52% outline
      - GDS and full sign-off, three passes
      - -3.346, -1.457, -1.537 ns at sign-off
+     - -247 ns (third pass)
+     - -0.043 ns (third pass)
+     - 0
+     - third pass: six of nine groups clean, three unfinished
+     - 798,115 um2 (third pass)
      - rebuffer chains removed after the tree, sizing repair at global route, hold margin 0.05 ns, vector SRAM pairs apart, the 52% outline
+   * - :doc:`timing_gap`
+     - ``9f0418e``
+     - ``08a5b93``
+     - analysis of the third pass
+     - flow -0.928 ns, sign-off -1.537 ns
+     - not applicable
+     - flow -0.048 ns, sign-off -0.043 ns
+     - not applicable
+     - not applicable
+     - not applicable
+     - wire capacitance scaled by corner in the flow (``flow/rc.tcl``)
+   * - :doc:`eco_stage`
+     - ``9f0418e``, ``3fe3c39``
+     - ``4211668`` to the present
+     - routed-database ECO stage
+     - see :doc:`route_rev5`
+     - see :doc:`route_rev5`
+     - see :doc:`route_rev5`
+     - 0
+     - router: 0 violations
+     - see :doc:`route_rev5`
+     - extraction in a session of its own (DRT-1010), open nets rerouted, drivers sized and far clock sinks moved
+   * - :doc:`route_rev5`
+     - ``3fe3c39``
+     - see the record
+     - GDS and sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - M stage, registered ring select, timing-driven placement, chains by clock gate, corner wire parasitics
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

@@ -8,3 +8,6 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 4,9f0418e,b0afcf8,clock tree,base,0.009,2.394,-0.145,-2.99,1.635,route_rev4.rst
 4,9f0418e,73bade3,routed (OpenRCX),base,-0.727,0.899,-0.868,-54.87,1.464,route_rev4.rst
 4,9f0418e,6e12b05 (52% outline),routed (OpenRCX),base,-0.413,1.067,-0.928,-89.76,1.413,route_rev4.rst
+5,3fe3c39,9d84b58,global route,base (wirelength-driven placement),,,-0.379,,1.519,route_rev5.rst
+5,3fe3c39,4211668,global route,td (timing-driven placement),0.012,1.821,-0.157,,1.499,route_rev5.rst
+5,3fe3c39,600a4b4,routed (sign-off corner parasitics),final,0.242,1.456,0.116,0.00,1.306,route_rev5.rst

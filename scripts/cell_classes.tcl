@@ -24,11 +24,11 @@ proc cell_class {inst} {
     if {[string match sg13g2_*gcp* $master]} { return clock_gate }
     if {[string match sg13g2_dl* $master] && ![string match sg13g2_dlygate* $master]} { return latch }
     if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} { return flop }
-    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match cts* $name]} { return clock_buffer }
+    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match cts* $name] || [string match eco_clock* $name]} { return clock_buffer }
     if {[string match hold* $name]} { return hold_buffer }
     if {[string match fanout* $name]} { return fanout_buffer }
     if {[string match place* $name]} { return placement_buffer }
-    if {[string match *rebuffer* $name] || [string match wire* $name] || [string match load_slew* $name] || [string match max_cap* $name] || [string match split* $name] || [string match input* $name] || [string match output* $name]} { return repair_buffer }
+    if {[string match *rebuffer* $name] || [string match eco_slew* $name] || [string match wire* $name] || [string match load_slew* $name] || [string match max_cap* $name] || [string match split* $name] || [string match input* $name] || [string match output* $name]} { return repair_buffer }
     if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} { return other_buffer }
     if {[string match sg13g2_inv* $master]} { return inverter }
     return logic

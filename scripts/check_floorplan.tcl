@@ -43,7 +43,7 @@ result [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, aspect 
 # Utilization: cell and macro area over the core, 52 +- 3 %
 # Before the clock tree the cell area is grown to its routed size, so that a
 # placed database is judged against the final target. Revision 5's routed
-# layout grew by 1.165 from global placement and by 1.151 from the repaired
+# layout grew by 1.172 from global placement and by 1.157 from the repaired
 # placement (runs/route_rev5.rst), once timing-driven placement buffered in
 # global placement and tie cells were shared.
 set cell_area 0.0

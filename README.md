@@ -7,72 +7,85 @@ background at the interpolation phase, and for band blocks compares luma of
 the previous and next input frames to choose each band pixel's source. It also
 carries the memory controller's 144-bit read-return bus from west to east
 through two `mem_clk` register stages. The block is built flat in IHP SG13G2
-at 133 MHz, with eight SRAM macros, full scan and clock gating.
+at 133 MHz, with eight SRAM macros, full scan and clock gating. A second
+revision adds the band threshold of requirement 8 as a functional ECO on the
+routed base.
 
-![Routed layout, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/route_rev4_small.png)
+![Routed layout, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/route_rev5_small.png)
+
+## Status
+
+The block is **not signed off**. The base revision's last sign-off
+(`signoff run signoff/anguilla_occ.toml`, every group but DRC, with
+`--record` into `runs/signoff.csv`) ended SIGNOFF FAIL on two groups:
+three SRAM write-data pins over their slew limit by at most 5.3 ps, and three
+clock pins at 160.6 ps against 150 ps at the typical corner. Its DRC run had
+not finished when this was written. Every other group passed, setup and hold
+among them. The band threshold revision's layout and its sign-off are in
+`runs/route_rev5.rst`. No release has been made.
 
 ## Targets and results
 
-The figures below come from the layout that the flow of commit `6e12b05`,
-with the outline in `flow/config.mk` since commit `5fe16e2`, built from RTL
-revision 4 (commit `9f0418e`) in variant `base` (run record
-`runs/route_rev4.rst`, third pass). They were signed off with
-`signoff run signoff/anguilla_occ.toml`, every group but DRC with `--record`
-into `runs/signoff.csv`, and DRC in a run of its own. The bench figure and the
-function checks come from the same runs. Setup and hold are at sign-off's slow, typical and
-fast corners with 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty.
+Figures come from RTL revision 5 (commit `3fe3c39`), laid out by the flow of
+commit `600a4b4` in variants `base` (to routing) and `final` (the routed ECO
+stage and finishing), and signed off as above (run record
+`runs/route_rev5.rst`). Setup and hold are at sign-off's slow, typical and
+fast corners with extracted parasitics, 5% OCV, 3% setup uncertainty and
+50 ps hold uncertainty.
 
 | target | required | measured | status |
 |---|---|---|---|
 | throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | met |
-| function | traces equal to the model, cycle for cycle | 12 of 12 bench cases, gate-level 24 of 24 runs on both netlists | met |
-| core_clk setup, 133 MHz, slow corner | slack at least 0 | -1.537 ns, 464 of 11,046 endpoints | open |
-| mem_clk setup, 150 MHz, slow corner | slack at least 0 | met (+1.413 ns on OpenRCX parasitics) | met |
-| shift mode, 25 MHz | slack at least 0 | setup met, hold -0.043 ns on 5 ring-entry scan inputs | open |
-| hold, every corner | slack at least 0 | -0.043 ns at the fast corner, 5 endpoints | open |
-| port budgets (north 3.4, west 3.8/3.0, east 3.0, pass-through 3.3/3.0 ns) | constrained from the mean clock arrival | all ports constrained and checked (`constrained`, `sdc`) | met |
+| function | traces equal to the model, cycle for cycle | 12 of 12 bench cases; gate-level 24 of 24 runs on both netlists | met |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow, 0 failing endpoints | met |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.306 ns at slow | met |
+| hold, every corner, both modes | slack at least 0 | +0.022 ns at fast | met |
+| fetch loop | positive slack at sign-off's slow corner | +0.242 ns to registers, +1.456 ns to the window SRAM addresses | met |
+| port budgets | constrained from the mean clock arrival | `constrained`, `sdc` and port skew pass | met |
 | pass-through | exactly two `mem_clk` stages | 144 of 144 bits (`scripts/check_layout.tcl`) | met |
-| outline | 1.6:1, long side east-west | core 2,054.40 x 1,285.20 um (1.599:1), die 2,085.12 x 1,315.44 um | met |
-| utilization | 52% | 51.8% (cells 798,115 um2, SRAMs 570,676 um2) | met |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; grid on TopMetal1 with Metal5 straps over the SRAMs; `routing` passes | met |
+| outline | 1.6:1, long side east-west | core 2,054.40 x 1,285.20 um (1.599:1), die 2,085.12 x 1,315.44 um (2.743 mm2, within the locked 2.70 to 2.76) | met |
+| utilization | 52% | 54.2% (cells 859,674 um2, SRAMs 570,676 um2) | over by 2.2 points, in the locked outline |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; `routing` passes | met |
 | static IR drop | at most 3% per rail | 0.23% | met |
-| slew and capacitance limits | within Liberty | 64 pins over slew, 32 over capacitance at the slow corner | open |
-| clock slew | at most 150 ps at the typical corner | 358 ps on 5 flops behind one ring-entry gate | open |
-| size | about 31,000 cells | 34,674 synthesized without ABC buffers, 48,586 placed and routed | reported |
-| scan | eight `core_clk` chains and one `mem_clk` chain | 624/625 and 290 flops, flushed in simulation | met |
+| slew, capacitance, fanout | within Liberty and the SDC | 3 SRAM `A_DIN` pins over slew at slow (0.6005 ns against 0.5952) | open |
+| clock slew | at most 150 ps at typical | 160.6 ps on 3 ring-entry registers behind clock gates | open |
+| size | about 31,000 cells | 36,467 function cells, 48,713 placed (`doc/floorplan.rst`) | reported |
+| scan | eight `core_clk` chains and one `mem_clk` chain | chains by clock gate, flushed in simulation (`make scan-flush`) | met |
 | LVS | clean | clean | met |
-| DRC | clean | six of the deck's nine rule groups clean (N-well among them); the Metal1 group and the two longest had not finished when this was written | open |
+| DRC | clean, every rule group | the final layout's run had not finished; layout A of the same base route was clean in all nine groups (`runs/route_rev5.rst`) | open |
+| antennas | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | met |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | met |
+| mutants | 26 of 30 and 14 of 20 caught | 93.3% and 85% | met |
+| power | reported | 68.3 mW on the workload | reported |
 
 ## What is closed and what is open
 
-RTL is frozen at revision 4 (`doc/plan.rst`, RTL freeze). Closed: the
-function, the bench and model, coverage, mutants, the gate-level simulations,
-equivalence, LVS, the clock-domain crossings, constraints, the pass-through,
-the scan chains, the power grid with 0.23% static IR drop, utilization
-(51.8%), and the fetch loop at placement and after the tree
-(`runs/fetch_loop.csv`).
+Closed on the recorded layout: function, bench, model, coverage, mutants,
+gate-level simulation, equivalence, LVS, crossings, constraints, setup and
+hold at every corner in both modes, the fetch loop, placement, macros, the
+grid and IR drop, routing, antennas and parasitics. The flow's timing now
+equals sign-off's: the flow reads each corner's wires with sign-off's
+capacitance scaling (`runs/timing_gap.rst`), and its routed report read
++0.116 ns, as sign-off did.
 
 Open, each with its row in `signoff/pending`:
 
-- **Setup on core_clk** (-1.537 ns). The worst paths run from the ring read
-  select through the six-entry row ring and the alignment shift into the
-  aligned-row register, across the window channel. Three attempts have
-  improved it (revisions 2 and 4 of the RTL, setup repair with the rebuffer
-  chains removed, and repair at global route), and a timing ECO on the routed
-  database is scripted (`make eco`) but its detailed route stops on
-  diagonal wire pieces that the router reads from the routed database
-  (DRT-1010). The fetch loop itself reads -0.413 ns after routing.
-- **Hold** on five ring-entry scan inputs (-0.043 ns at the fast corner).
-- **Slew, capacitance and clock slew**: SRAM outputs whose capture flops
-  were placed away from the pins, and one gated ring-entry clock.
-- **DRC**: on this layout six of the deck's nine rule groups came out clean,
-  among them the N-well group that failed in the second pass. The Metal1
-  group, which held the second pass's 202 M1.b faults at the abutted vector
-  SRAM pairs, and two groups that run for over two hours on one core each had
-  not finished when this was written.
-- The functional ECO (the band threshold revision) is not started.
+- **Slew** on three vector SRAM write-data pins, by at most 5.3 ps. The
+  routed ECO stage sizes drivers against the Liberty limit of these pins
+  without margin.
+- **Clock slew** of 160.6 ps on three ring-entry registers that stand about
+  200 um from their gated tree's buffer. The ECO stage's step that gives such
+  registers a clock buffer of their own did not find its pins on the recorded
+  layout (RSZ-3015) and inserted none; the step is fixed in the present flow
+  but has not been run on the base.
+- **DRC** of the recorded layout: the run had not finished. An earlier
+  layout of the same base route (layout A in `runs/route_rev5.rst`, before
+  the ECO stage's later changes) passed every rule group of the deck with no
+  marker.
+- **Utilization** is 54.2% against the plan's 52%, since revision 5 added
+  1,068 flops in the outline that the limits hold.
+- The band threshold revision's status is given in `runs/route_rev5.rst`;
+  it is not released.
 
 ## Tools you need
 
@@ -88,24 +101,31 @@ Open, each with its row in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, which `.ci/run` calls: model tests, generated cases, four-state simulation, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan check and scan flush |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow up to that stage in `build/flow`, variant `base`; `THREADS=8` pins the thread count (default 4) |
-| `make signoff` | the whole flow, then the full sign-off with `--record`, the scan flush, the layout checks and the four-state check |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
-| `make report STAGE=4_cts` | a timing report of a stage's database, with the fetch loop's slack |
+| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
+| `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS=8` pins the thread count (default 4) |
+| `make finish` | the routed-database ECO stage on the base route (sizing, hold, clock sinks, open nets), fill and GDS, in variant `final` |
+| `make signoff` | the whole flow, then the full sign-off with `--record`, the scan flush, the layout and pin checks and the four-state check |
+| `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
+| `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base from the spare cells, and its sign-off and checks against the base |
+| `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
+| `make report STAGE=6_final VARIANT=final` | a timing report of a stage's database on sign-off's corner parasitics, with the fetch loop's slack |
 | `make picture STAGE=3_place` | a picture of a stage's database in `build/pictures` |
 
 `build/` can be a link to a folder elsewhere. Every result is rebuilt from the
-committed files by `make signoff`.
+committed files by `make signoff` and `make eco-signoff`. The recorded base
+layout was built stage by stage with these targets; the ECO stage's
+open-net reroute ran twice on it, the first time before the tie cell move was
+added, so a clean rebuild differs from it in a few nets, and the fixed clock
+step will add clock buffers.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with pipeline timing, memories, clocks
-  and floorplan
+- `doc/plan.rst`: the specification, with pipeline timing, memories, clocks,
+  floorplan, the RTL freeze and the band threshold revision
 - `doc/interface.rst`: ports, packets, results and reset behaviour
-- `doc/integration.rst`: how to connect the block
-- `doc/floorplan.rst`, `doc/layout_checks.rst`: the floorplan's derivation and
-  the layout checks that sign-off does not make
+- `doc/integration.rst`: how to connect the block, for both revisions
+- `doc/floorplan.rst`, `doc/layout_checks.rst`: the floorplan's derivation,
+  the size account and the layout checks that sign-off does not make
 - `doc/model.rst`, `doc/verification.rst`: the reference model, the cases, the
   testbench, the scan flush and the surviving mutants
 - `doc/design_review.rst`: the review findings and what covers each

@@ -309,12 +309,11 @@ Metal5. The chip must route nothing across the block below TopMetal2.
 
 The specification's static IR drop limit of 3% per rail covers the block and
 the chip grid together, because their drops add. The block's own share is its
-drop from the TopMetal1 pins to the cells. Sign-off measured 0.23% on the
-third routed pass of revision 4 (run record ``runs/route_rev4.rst``), which
-leaves 2.77% for the chip grid up to those pins. The same run gives 58.9 mW on
-the sustained workload. The RTL is now frozen at revision 5, whose layout has
-not yet been through sign-off, and neither figure is measured for it. Revision
-5's figures will replace them.
+drop from the TopMetal1 pins to the cells. Sign-off measured 0.23% (2.7 mV)
+on revision 5's recorded layout (run record ``runs/route_rev5.rst``), which
+leaves 2.77% for the chip grid up to those pins. The same run gives 68.3 mW on
+the sustained workload, and the band threshold revision 66.9 mW at a
+threshold of 4.
 
 Scan
 ----
@@ -413,10 +412,11 @@ no sign-off of its layout is recorded.
 Hand-off views
 --------------
 
-``make views`` builds the finished base and copies its views into
-``build/views``. It does not yet write the views of the band threshold
-revision, whose database ``make eco-layout`` builds in the flow variant
-``eco``.
+``make views`` writes the views of the finished base into
+``build/views/base`` and those of the band threshold revision, which ``make
+eco-layout`` builds in the flow variant ``eco``, into ``build/views/eco``
+(``scripts/views.sh``). The views of this session's layouts were not
+written.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ Each Liberty view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow corner's clock-to-output.
 If you regenerate the views, keep to one corner in each session.
 
-The views carry the block's timing as routed. The recorded sign-off of the
-third routed pass of revision 4 was not clean (``core_clk`` setup -1.537 ns,
-hold -0.043 ns at the fast corner), and revision 5's figures are not yet
-measured.
+The views carry the block's timing as routed. Revision 5's recorded base
+meets setup (+0.116 ns) and hold (+0.022 ns) at sign-off, and the band
+threshold revision misses setup by 3.121 ns on the fetch decision loop
+(``runs/route_rev5.rst``).

@@ -76,25 +76,25 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - wire capacitance scaled by corner in the flow (``flow/rc.tcl``)
    * - :doc:`eco_stage`
      - ``9f0418e``, ``3fe3c39``
-     - ``4211668`` to the present
+     - ``4211668`` to ``1509821``
      - routed-database ECO stage
-     - see :doc:`route_rev5`
-     - see :doc:`route_rev5`
-     - see :doc:`route_rev5`
+     - revision 4 trial -0.93 to -0.55 ns (flow view); revision 5 in :doc:`route_rev5`
+     - -90.2 to -20.1 ns (revision 4 trial)
+     - -0.04 ns (revision 4 trial)
      - 0
      - router: 0 violations
-     - see :doc:`route_rev5`
+     - as in :doc:`route_rev5`
      - extraction in a session of its own (DRT-1010), open nets rerouted, drivers sized and far clock sinks moved
    * - :doc:`route_rev5`
      - ``3fe3c39``
-     - see the record
-     - GDS and sign-off
-     - see the record
-     - see the record
-     - see the record
+     - ``600a4b4`` (base), ``1509821`` (band threshold revision)
+     - GDS and sign-off but DRC, both revisions
+     - base +0.116 ns, revision -3.121 ns at sign-off
+     - base 0 ns, revision as signed off in ``signoff.csv``
+     - base +0.022 ns, revision +0.024 ns
      - 0
-     - see the record
-     - see the record
+     - base: layout A clean in all nine groups, final layout's run unfinished; revision not run
+     - base 859,674 um2, revision 859,766 um2
      - M stage, registered ring select, timing-driven placement, chains by clock gate, corner wire parasitics
 
 Figures at placement and after the tree are from ``make report`` on

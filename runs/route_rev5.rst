@@ -183,3 +183,44 @@ Not checked
   recorded layout was built stage by stage with the same targets, and its
   open-net reroute ran twice.
 - The fixed clock-buffer step of the ECO stage.
+
+Band threshold revision
+-----------------------
+
+``make eco-layout`` took the recorded base (variant ``final``) through the
+same ECO stage with ``ECO_REPAIR=0`` and ``eco/band_threshold.tcl``: three
+spare flops beside ``occ_config`` became ``u_config.band_threshold[0..2]``
+on their existing leaves and chains, spare gates beside ``occ_fetch_ctrl``
+form the compare and gate ``d_class[1]`` into the decision, and two gates on
+the class net were copied where a result header's class bit and a decision
+register shared them. Sign-off of the revision, every group but DRC, with
+``--record``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      8 of 8 items passed
+   PASS  goals        4 of 4 items passed      (eco_cells_touched = 13, at most 400)
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -3.1208 ns, u_band_sizer.d_width[2]
+           to u_edge_detect.e_bg_y[8]; 1379 of 13191 endpoints miss
+   FAIL  electrical   capacitance: d_width[3] Q 359.4 fF (at most 300)
+   FAIL  frozen       clock_tree: the three renamed spare flops, added and removed
+   SIGNOFF FAIL anguilla_occ_eco (not signed off): 25 passed; failed: frozen,
+   slack, clocks, electrical; not run: drc, rebuilt
+
+``scripts/check_eco.tcl`` passed on it (SRAMs, grid and pass-through flops
+unchanged, each new flop on its spare's leaf with six sinks and on a chain;
+12 cells added, 3 removed, 5 moved, 2 resized), and so did the scan flush
+and the pin check. The bench measured 16.133 cycles a block on the workload
+at threshold 4.
+
+The setup miss is the fetch decision loop. The compare's inputs come from
+the band sizer's width register, whose single-strength output now drives a
+wire of 359 fF to the spare gates, and the gated class then runs through
+the spare AND into the take and the front-end enable. The stage's timing
+repair ran before the reroute, when the new nets had no extraction and were
+timed without wires, so it saw +0.02 ns and sized two cells. The
+``clock_tree`` failure is the renamed spares, which the configuration now
+lists under ``except`` with its reason; that configuration has not been run.
+The revision was not checked with DRC.

@@ -21,8 +21,10 @@ The block is **not signed off**. The base revision's last sign-off
 three SRAM write-data pins over their slew limit by at most 5.3 ps, and three
 clock pins at 160.6 ps against 150 ps at the typical corner. Its DRC run had
 not finished when this was written. Every other group passed, setup and hold
-among them. The band threshold revision's layout and its sign-off are in
-`runs/route_rev5.rst`. No release has been made.
+among them. The band threshold revision was laid out from the spare cells
+(13 cells touched, equivalent to the patched RTL, 16.133 cycles a block at
+threshold 4) but misses setup by 3.121 ns on the fetch decision loop
+(`runs/route_rev5.rst`). No release has been made.
 
 ## Targets and results
 
@@ -84,8 +86,13 @@ Open, each with its row in `signoff/pending`:
   marker.
 - **Utilization** is 54.2% against the plan's 52%, since revision 5 added
   1,068 flops in the outline that the limits hold.
-- The band threshold revision's status is given in `runs/route_rev5.rst`;
-  it is not released.
+- **Band threshold revision**: setup -3.121 ns at slow on the fetch decision
+  loop (the width register's new wire to the spare compare, 359 fF, and the
+  gated class into the take), because the ECO stage's repair timed the new
+  nets without wires; the renamed spare flops in the frozen clock tree (now
+  excepted in its configuration, not run again); the base's clock and slew
+  items; no DRC run. Equivalence, gate-level simulation, the bench, mutants,
+  LVS, IR and the 400-cell limit (13) pass.
 
 ## Tools you need
 

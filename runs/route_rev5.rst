@@ -170,7 +170,11 @@ Layout A (the same base route as the recorded layout, before the stage's
 later changes) was checked with every rule group of the deck in
 a run of its own (``--only drc``, 7,756 s): all nine groups, Metal1 among
 them, gave no marker, so the vector SRAM pairs stand clear of M1.b. The
-recorded layout's DRC run had not finished when this was written.
+recorded layout's DRC run (``--only drc``, started once the layout was
+finished) had not finished when this was written: front, back, wells and
+extra groups 0, 1, 2, 3 and 5 had ended with no marker in their report
+files, and extra4, which took most of the 7,756 s on layout A, was still
+running.
 
 .. image:: images/route_rev5.png
    :width: 600

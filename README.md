@@ -54,7 +54,7 @@ fast corners with extracted parasitics, 5% OCV, 3% setup uncertainty and
 | size | about 31,000 cells | 36,467 function cells, 48,713 placed (`doc/floorplan.rst`) | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | chains by clock gate, flushed in simulation (`make scan-flush`) | met |
 | LVS | clean | clean | met |
-| DRC | clean, every rule group | the final layout's run had not finished; layout A of the same base route was clean in all nine groups (`runs/route_rev5.rst`) | open |
+| DRC | clean, every rule group | the final layout's run had not finished: eight of nine groups ended with no marker, extra4 still running; layout A of the same base route was clean in all nine groups (`runs/route_rev5.rst`) | open |
 | antennas | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | met |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% and 85% | met |
@@ -80,7 +80,9 @@ Open, each with its row in `signoff/pending`:
   registers a clock buffer of their own did not find its pins on the recorded
   layout (RSZ-3015) and inserted none; the step is fixed in the present flow
   but has not been run on the base.
-- **DRC** of the recorded layout: the run had not finished. An earlier
+- **DRC** of the recorded layout: the run had not finished. Eight of the
+  nine rule groups had ended with no marker (the Metal1 group among them) and
+  the longest, extra4, was still running. An earlier
   layout of the same base route (layout A in `runs/route_rev5.rst`, before
   the ECO stage's later changes) passed every rule group of the deck with no
   marker.

@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 FLOW_WORK := $(BUILD)/flow
 VARIANT ?= base
-THREADS ?= 4
+THREADS ?= 8
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -149,6 +149,7 @@ bench:
 
 DB ?= $(firstword $(shell ls -t $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base/3_place.odb 2>/dev/null))
 SPEF ?= $(wildcard $(basename $(DB)).spef)
+CHECK_SPARES ?= 1
 
 scan-flush:
 	@test -n "$(DB)" || { echo "scan-flush: no database, run make place or give DB=path"; exit 1; }
@@ -156,7 +157,7 @@ scan-flush:
 
 check-layout:
 	@test -n "$(DB)" || { echo "check-layout: no database, run make place or give DB=path"; exit 1; }
-	CHECK_ODB=$(DB) CHECK_SPEF=$(SPEF) openroad -no_init -no_splash -exit scripts/check_layout.tcl
+	CHECK_ODB=$(DB) CHECK_SPEF=$(SPEF) CHECK_SPARES=$(CHECK_SPARES) openroad -no_init -no_splash -exit scripts/check_layout.tcl
 
 # Pins against the committed pin table
 check-pins:

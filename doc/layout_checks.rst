@@ -159,6 +159,13 @@ flop. The sinks of a net are all of its input pins. Note that the dummy loads
      - ``A_CLK`` of every ``RM_IHPSG13_1P_*`` macro
      - a leaf that also clocks a flop and has no clock gate above it, on exactly 8 macros
 
+The spare rows judge the base, which must keep its spares ready. The band
+threshold revision uses three spare flops and eleven spare gates and moves the
+compare's gates beside the decision registers, so ``make eco-signoff`` runs
+this script on the revision with ``CHECK_SPARES=0``: the spare rows are then
+reported as not judged and the script ends in ``LAYOUT CHECK PARTIAL``. The
+revision's new flops are judged by ``scripts/check_eco.tcl`` instead (below).
+
 The limit of 6 sinks leaves room on the leaves of the configuration and fetch
 decision flops, because the band threshold revision's new flops must join
 existing leaves without rebuilding the tree. The scan walks pass through

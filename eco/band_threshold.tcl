@@ -364,3 +364,77 @@ if {$::eco_moved + $::eco_copies == 0} {
     eco_fail "no decision use of d_class\\[1\\] found"
 }
 puts "band threshold: $::eco_moved pins moved to the gated class, $::eco_copies gates copied, $::eco_kept kept"
+
+# Place the compare beside the registers it reads
+# The fetch unit's spares stand at the centre of occ_fetch_ctrl's flops, about
+# 1,200 um west of the decision registers d_width and d_class, and a compare
+# left there put two long wires into the one-cycle fetch decision (3.1 ns
+# short at sign-off). The compare's gates move beside the d_width registers
+# and the gated class's AND beside the d_class register. The threshold
+# register stays on the configuration unit's leaves; it changes only with a
+# packet, and its outputs have the slack for the distance. Every other cell is
+# locked while the moved and copied cells are legalized, so none of them move.
+proc eco_centre {nets} {
+    set count 0
+    set cx 0
+    set cy 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *_spare_* [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            incr cx $x
+            incr cy $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        eco_fail "no placed pins on [lmap net $nets {$net getName}]"
+    }
+    return [list [expr {$cx / $count}] [expr {$cy / $count}]]
+}
+
+set compare_cells {
+    u_fetch_ctrl_spare_inv_0 u_fetch_ctrl_spare_nor2_0 u_fetch_ctrl_spare_xor2_0
+    u_fetch_ctrl_spare_mux2_0 u_config_spare_xor2_0 u_fetch_ctrl_spare_mux2_1
+    u_fetch_ctrl_spare_nor2_1 u_fetch_ctrl_spare_inv_1 u_fetch_ctrl_spare_nor2_2
+    u_fetch_ctrl_spare_nand2_0
+}
+set movable {}
+lassign [eco_centre $width] wx wy
+foreach name $compare_cells {
+    set inst [eco_inst $name]
+    $inst setLocation $wx $wy
+    $inst setPlacementStatus PLACED
+    lappend movable $inst
+}
+set gate [eco_inst u_fetch_ctrl_spare_and2_0]
+lassign [eco_centre [list $class $band_block]] cx cy
+$gate setLocation $cx $cy
+$gate setPlacementStatus PLACED
+lappend movable $gate
+foreach inst [$block getInsts] {
+    if {[string match eco_band_* [$inst getName]]} {
+        lappend movable $inst
+    }
+}
+puts [format "band threshold: compare placed at (%.1f, %.1f), gated class at (%.1f, %.1f)" \
+    [to_um $wx] [to_um $wy] [to_um $cx] [to_um $cy]]
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $movable {
+    lassign [$inst getLocation] x y
+    puts [format "band threshold: %s at (%.1f, %.1f)" [$inst getName] [to_um $x] [to_um $y]]
+}

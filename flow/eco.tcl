@@ -48,8 +48,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 
 # Repair the clock sinks, slew and capacitance of the base
 # A functional ECO (ECO_REPAIR = 0) keeps the clock tree and adds no cells
-# beyond its own logic and the timing repair below.
+# beyond its own logic and the timing repair below. Its second round
+# (ECO_REPAIR = timing) reads the first round's extraction and repairs slew,
+# capacitance and timing as here, but leaves the clock tree alone.
+set ::eco_clock_steps [expr {![env_var_equals ECO_REPAIR timing]}]
 if {![env_var_equals ECO_REPAIR 0]} {
+  if {$::eco_clock_steps} {
     # Move far register sinks from branch nets onto leaves
     # The tree builder hangs a few registers straight on a branch buffer, up to
     # 370 um from it, and their clock pins then miss the 150 ps slew limit at the
@@ -95,7 +99,8 @@ if {![env_var_equals ECO_REPAIR 0]} {
                 continue
             }
             if {[behind_clock_gate $iterm]} {
-                if {$far > [to_dbu 190]} {
+                set clock_pin [get_pins "[$inst getName]/CLK"]
+                if {[get_property $clock_pin slew_max] > 0.19} {
                     dict lappend gated_far [$net getName] $iterm
                 }
                 continue
@@ -127,9 +132,12 @@ if {![env_var_equals ECO_REPAIR 0]} {
     puts "eco: $moved_sinks far register sinks moved onto leaves"
 
     # Buffer the far registers behind a clock gate
-    # A gated tree has no other leaf of its own nearby, so registers over 190 um
-    # from their buffer (the ones that came out over 150 ps at typical) get a
-    # clock buffer of their own beside them.
+    # A gated tree has no other leaf of its own nearby, so a register over
+    # 100 um from its buffer whose clock slew is over 190 ps at the slow corner
+    # (the sizing limit below, which kept sign-off's 150 ps at typical) gets a
+    # clock buffer of its own beside it. Taken by distance alone (over 190 um),
+    # the step buffered 64 groups in the ring and the hold repair and reroute
+    # that followed broke slew, hold and antenna rules there.
     set clock_buffers 0
     dict for {net_name iterms} $gated_far {
         set pins {}
@@ -151,6 +159,7 @@ if {![env_var_equals ECO_REPAIR 0]} {
             -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
         puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
     }
+  }
 
     # Size up the drivers of pins over the slew or capacitance limits
     # Sign-off reads the slow corner's wires with 12% more capacitance than the
@@ -162,6 +171,7 @@ if {![env_var_equals ECO_REPAIR 0]} {
     set_max_transition 0.19 -clock_path [all_clocks]
     set_max_transition 2.25 [current_design]
     set_max_capacitance 0.27 [current_design]
+    set ::eco_macro_slew [expr {0.9 * 0.5952}]
     proc eco_violating_drivers {} {
         with_output_to_variable violators {
             report_check_types -max_slew -max_capacitance -violators
@@ -179,6 +189,30 @@ if {![env_var_equals ECO_REPAIR 0]} {
             set driver [expr {[$iterm isOutputSignal] ? $iterm : [net_driver [$iterm getNet]]}]
             if {$driver ne "NULL"} {
                 dict set drivers [[$driver getInst] getName] $driver
+            }
+        }
+        # SRAM inputs against their own limit with a tenth to spare
+        # The SRAM views limit input slew to 0.5952 ns at the slow corner, and
+        # three write-data pins came out up to 5.3 ps over it at sign-off after
+        # the reroute, so a macro input counts as over above 0.9 of that.
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+            foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+                set iterm [sta::sta_to_db_pin $pin]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                if {[get_property $pin slew_max] <= $::eco_macro_slew} {
+                    continue
+                }
+                set driver [net_driver $net]
+                if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+                    dict set drivers [[$driver getInst] getName] $driver
+                }
             }
         }
         return $drivers

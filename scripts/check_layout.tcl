@@ -512,8 +512,14 @@ proc scan_loads {iterm} {
 }
 
 # Spare cells
+# The band threshold revision takes its logic from the spares and moves the
+# compare gates beside the decision registers, so its database is not judged
+# here (CHECK_SPARES=0); scripts/check_eco.tcl checks its new flops instead.
 section "spare cells" {
-    if {[judge_tree "spare cells"]} {
+    if {![setting CHECK_SPARES 1]} {
+        puts "NOT JUDGED  spare cells, a revision that uses them (CHECK_SPARES=0)"
+        lappend ::not_judged "spare cells"
+    } elseif {[judge_tree "spare cells"]} {
         set limit 150.0
         set largest 0.0
         set flop_total 0

@@ -14,7 +14,7 @@ gds = "build/flow/results/ihp-sg13g2/anguilla_occ/eco/6_final.gds"
 start = "build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_config.band_threshold*", "u_config_spare_flop_*"]
-reason = "the revision is a metal change on the routed base from its spare cells, so ports, pins, outline and the clock tree stay; the three spare flops on the configuration unit's leaves become the threshold register under its synthesized names, on the same leaves"
+reason = "the revision is built on the routed base from its spare cells, so ports, pins, outline and the clock tree stay; the three spare flops on the configuration unit's leaves become the threshold register under its synthesized names, on the same leaves"
 
 # Disturbance of the revision
 [[goal]]

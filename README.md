@@ -111,7 +111,7 @@ Open, each with its row in `signoff/pending`:
 | command | what it does |
 |---|---|
 | `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
-| `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS=8` pins the thread count (default 4) |
+| `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
 | `make finish` | the routed-database ECO stage on the base route (sizing, hold, clock sinks, open nets), fill and GDS, in variant `final` |
 | `make signoff` | the whole flow, then the full sign-off with `--record`, the scan flush, the layout and pin checks and the four-state check |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |

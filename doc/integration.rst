@@ -363,7 +363,8 @@ Band threshold revision
 The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
 from the vector edge alone, without windows. It waits for picture-quality
 approval. The base ships without it, and both are delivered. The revision
-is made on the routed base from its spare cells. Ports, pins, outline, grid
+is made on the routed base from its spare cells, with the compare's spare
+gates moved beside the decision registers. Ports, pins, outline, grid
 and clock tree stay as in the base, and its pins must pass the same check
 against the same table. The new flops are spare scan flops that already sat
 on the chains, so the chains keep their ports and lengths.

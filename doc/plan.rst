@@ -506,7 +506,11 @@ The revision is made on the frozen routed base. SRAM placement, pins, grid,
 clock tree and pass-through flops stay, and at most 400 cells are added or
 moved. The threshold flops take three spare scan flops beside ``occ_config``,
 which already sit on its clock leaves and a scan chain, and the compare and
-gating take spare gates beside ``occ_fetch_ctrl``. The result must be proved
+gating take spare gates beside ``occ_fetch_ctrl``. Those spares stand at the
+centre of that unit's flops, about 1,200 um from the decision registers
+``d_width`` and ``d_class``, so the revision moves the compare's gates beside
+``d_width`` and the gating AND beside ``d_class`` and buffers each threshold
+bit beside its flop (``runs/closing_rev5.rst``). The result must be proved
 equivalent to the patched RTL.
 
 .. list-table::

@@ -415,6 +415,52 @@ lassign [eco_centre [list $class $band_block]] cx cy
 $gate setLocation $cx $cy
 $gate setPlacementStatus PLACED
 lappend movable $gate
+
+# Drive the threshold to the compare
+# The threshold register stays on the configuration unit's leaves, about
+# 850 um from the compare. A sign-off of the revision without these buffers
+# found its outputs the worst start of the fetch decision (-0.228 ns, with
+# the flops sized up to drive 304 fF), so each bit gets a buffer beside its
+# flop that drives the compare alone, and the gated class's AND and the last
+# compare gate are sized up, as is a copied buffer on the class net.
+set index 0
+foreach q $threshold {
+    set flop [eco_driver $q]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_band_threshold_buffer_$index]
+    lassign [[$flop getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $q
+    set far [odb::dbNet_create $block eco_band_threshold_far_$index]
+    [$buffer findITerm X] connect $far
+    set moved 0
+    foreach iterm [$q getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $compare_cells [[$iterm getInst] getName]] >= 0} {
+            $iterm disconnect
+            $iterm connect $far
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        eco_fail "threshold bit $index drives no compare gate"
+    }
+    puts "band threshold: [$buffer getName] drives $moved compare pins of bit $index"
+    incr index
+}
+proc eco_resize {inst master} {
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        eco_fail "[$inst getName] could not take $master"
+    }
+}
+eco_resize $gate sg13g2_and2_2
+eco_resize [eco_inst u_fetch_ctrl_spare_nand2_0] sg13g2_nand2_2
+foreach inst [$block getInsts] {
+    if {[string match eco_band_* [$inst getName]] && [regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+        eco_resize $inst sg13g2_buf_4
+        puts "band threshold: [$inst getName] sized to sg13g2_buf_4"
+    }
+}
+
 foreach inst [$block getInsts] {
     if {[string match eco_band_* [$inst getName]]} {
         lappend movable $inst

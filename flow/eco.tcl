@@ -49,11 +49,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 # Repair the clock sinks, slew and capacitance of the base
 # A functional ECO (ECO_REPAIR = 0) keeps the clock tree and adds no cells
 # beyond its own logic and the timing repair below. Its second round
-# (ECO_REPAIR = timing) reads the first round's extraction and repairs slew,
-# capacitance and timing as here, but leaves the clock tree alone.
-set ::eco_clock_steps [expr {![env_var_equals ECO_REPAIR timing]}]
-if {![env_var_equals ECO_REPAIR 0]} {
-  if {$::eco_clock_steps} {
+# (ECO_REPAIR = timing) reads the first round's extraction and runs only the
+# timing repair below. Both rounds leave the base's nets to the base: with the
+# tightened limits below, a second round on the revision resized 28 drivers
+# and buffered 29 nets of the base, and moved clock buffers in legalizing.
+set ::eco_revision [expr {[env_var_equals ECO_REPAIR 0] || [env_var_equals ECO_REPAIR timing]}]
+if {!$::eco_revision} {
     # Move far register sinks from branch nets onto leaves
     # The tree builder hangs a few registers straight on a branch buffer, up to
     # 370 um from it, and their clock pins then miss the 150 ps slew limit at the
@@ -159,7 +160,6 @@ if {![env_var_equals ECO_REPAIR 0]} {
             -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
         puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
     }
-  }
 
     # Size up the drivers of pins over the slew or capacitance limits
     # Sign-off reads the slow corner's wires with 12% more capacitance than the
@@ -294,7 +294,30 @@ repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 # the other touched nets. The margin is twice the flow's, since an SRAM
 # address pin came out 1.6 ps short after the reroute with 0.05 ns.
 repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+
+# Legalize
+# On a revision every cell that is where it was, with the same master, is
+# locked, so that only new and resized cells move and the base's clock tree
+# and wires stay as they were.
+set eco_locked {}
+if {$::eco_revision} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [dict get $before $name] master location orient
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            $inst setPlacementStatus LOCKED
+            lappend eco_locked $inst
+        }
+    }
+    puts "eco: [llength $eco_locked] unchanged cells locked for legalization"
+}
 detailed_placement
+foreach inst $eco_locked {
+    $inst setPlacementStatus PLACED
+}
 report_worst_slack -max
 report_worst_slack -min
 

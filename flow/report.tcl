@@ -57,10 +57,12 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout c
 
 # Fetch loop
 # The loop starts at the fetch controller's state and the decision register
-# and ends at the window SRAM addresses and the front-end registers.
+# and ends at the window SRAM addresses and the front-end registers. The band
+# threshold revision's threshold register feeds the decision too.
 set loop_from {}
 foreach register [all_registers -cells] {
-    if {[string match u_fetch_ctrl.* [get_full_name $register]] || [string match u_band_sizer.d_* [get_full_name $register]]} {
+    set name [get_full_name $register]
+    if {[string match u_fetch_ctrl.* $name] || [string match u_band_sizer.d_* $name] || [string match u_config.band_threshold* $name]} {
         lappend loop_from $register
     }
 }

@@ -91,8 +91,14 @@ early:
 	@test -n "$(PLACED)" || { echo "early: no placed database, run make place or make ci-place"; exit 1; }
 	signoff run signoff/anguilla_occ.toml --early $(PLACED) --out $(BUILD)/signoff-early
 
-# Full sign-off of the base revision, with the project's own layout checks
-signoff: finish
+# Full sign-off of both revisions with the project's own layout checks, then
+# the hand-off views
+signoff: base-signoff
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory views
+
+.PHONY: base-signoff
+base-signoff: finish
 	signoff run signoff/anguilla_occ.toml -j $(THREADS) --out $(BUILD)/signoff/full --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef

@@ -94,8 +94,9 @@ Revision 4 routed to 800,430 um2 of cells in that core, 54.7% with the SRAMs
 the limits hold the die area from here on.
 
 Revision 5 adds 1,068 flops (the M stage of the edge detector, the registered
-ring select and its slot copies), and the outline stays. Its routed layout
-(``runs/route_rev5.rst``, variant ``final``) holds the cells below, counted by
+ring select and its slot copies), and the outline stays. Its signed-off layout
+(``make signoff`` from an empty ``build/`` at commit ``95d4775``, variant
+``final``, ``runs/closing_rev5.rst``) holds the cells below, counted by
 ``scripts/cell_classes.tcl``. Fill cells, SRAMs and the die's empty rows are
 left out.
 
@@ -122,7 +123,7 @@ left out.
      - 1,183
    * - buffers from timing-driven placement
      - 5,662
-     - 49,143
+     - 49,214
    * - fanout buffers (limit of 8)
      - 1,181
      - 8,745
@@ -130,24 +131,24 @@ left out.
      - 623
      - 6,332
    * - hold buffers
-     - 1,328
-     - 21,686
+     - 1,330
+     - 21,718
    * - clock tree buffers
-     - 2,174
-     - 90,794
+     - 2,175
+     - 90,818
    * - tie cells
      - 1,068
      - 7,751
    * - antenna diodes
-     - 210
-     - 1,143
+     - 195
+     - 1,061
    * - all placed cells
-     - 48,713
-     - 859,674
+     - 48,701
+     - 859,719
 
 The function takes 36,467 cells (gates, inverters, flops, clock gates and
 spares), 18% more than the plan's 31,000, because the RTL revisions added
-registers and the tag compares. The other 12,246 cells serve timing, the
+registers and the tag compares. The other 12,234 cells serve timing, the
 clock tree, the fanout limit of 8 and the constants. The plan's figure is
 kept as the planning estimate, and this table is the account of the layout.
 

@@ -416,8 +416,9 @@ Hand-off views
 ``make views`` writes the views of the finished base into
 ``build/views/base`` and those of the band threshold revision, which ``make
 eco-layout`` builds in the flow variant ``eco``, into ``build/views/eco``
-(``scripts/views.sh``). The views of this session's layouts were not
-written.
+(``scripts/views.sh``). Both sets were written from the layouts of
+``runs/closing_rev5.rst``. The two LEF files are equal byte for byte, and
+the two Liberty files list the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -434,25 +435,25 @@ written.
      - timing at ``fast_1p32V_m40C``
    * - ``anguilla_occ.v``
      - layout netlist, with the scan chains
-   * - ``anguilla_occ.spef``
-     - parasitics of the routed layout at nominal
-   * - ``anguilla_occ.sdc``
-     - constraints of both modes
+   * - ``anguilla_occ_slow.spef``, ``anguilla_occ_typ.spef``, ``anguilla_occ_fast.spef``
+     - parasitics of the routed layout for each sign-off corner, the
+       extraction with its capacitance scaled by 1.12, 1.0 and 0.88
+   * - ``anguilla_occ_func.sdc``, ``anguilla_occ_shift.sdc``
+     - constraints of the functional and the scan shift mode
 
-The SDC selects its mode from the Tcl variable ``MODE`` (``func`` or
-``shift``), which you set before reading it. Without it you get the flow's
-own setting, in which the test controls are left free. The file reads
-``/opt/signoff/sdc.tcl`` of the sign-off command for the mean clock arrival,
-so your timing tool needs that command installed. The SPEF is the nominal
-extraction. Sign-off derives its slow and fast parasitics from it by scaling
-every wire capacitance by 1.12 and 0.88, with resistance unchanged. Apply
-the same scaling to time the block at those corners as sign-off does.
+Each SDC is written by ``write_sdc`` from ``flow/constraints/anguilla_occ.sdc``
+in its mode, after the parasitics are read, as sign-off reads them. The port
+budgets refer by ``-reference_pin`` to the register nearest the mean clock
+arrival, and ``scan_en`` and ``test_mode`` are held by case analysis at 0 in
+``func`` and at 1 in ``shift``, so the files need nothing else. The three SPEF
+files differ from the nominal extraction only in their ``*C_UNIT`` line,
+which scales every wire capacitance as sign-off does, with resistance
+unchanged.
 
 Each Liberty view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow corner's clock-to-output.
 If you regenerate the views, keep to one corner in each session.
 
-The views carry the block's timing as routed. Revision 5's recorded base
-meets setup (+0.116 ns) and hold (+0.022 ns) at sign-off, and the band
-threshold revision misses setup by 3.121 ns on the fetch decision loop
-(``runs/route_rev5.rst``).
+The views carry the block's timing as routed. The base meets setup
+(+0.116 ns) and hold (+0.018 ns) at sign-off, and @ECO_VIEWS_SENTENCE@
+(``runs/closing_rev5.rst``).

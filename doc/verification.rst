@@ -150,8 +150,9 @@ Mutants
 
 ``signoff run signoff/anguilla_occ.toml --only mutants`` draws single-bit
 mutants of the RTL as Yosys reads it and runs every bench case on each. On
-revision 4 (commit ``9f0418e``) the benches catch 27 of 30 drawn over all
-modules and 16 of 20 in control logic. The survivors below have no better
+revision 5 (commit ``3fe3c39``, release sign-off of ``runs/closing_rev5.rst``)
+the benches catch 28 of 30 drawn over all modules and 16 of 20 in control
+logic. The survivors below have no better
 test, for the reason given. Each reason was reached by reasoning on the RTL
 and the model, and none was proved.
 

@@ -12,3 +12,5 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 5,3fe3c39,4211668,global route,td (timing-driven placement),0.012,1.821,-0.157,,1.499,route_rev5.rst
 5,3fe3c39,600a4b4,routed (sign-off corner parasitics),final,0.242,1.456,0.116,0.00,1.306,route_rev5.rst
 5 with the band threshold,3fe3c39 and eco/rtl.patch,1509821,routed (sign-off),eco,-3.121,,-3.121,,,route_rev5.rst
+5,3fe3c39,95d4775,routed (sign-off corner parasitics),final,0.242,1.541,0.116,0.00,1.296,closing_rev5.rst
+5 with the band threshold,3fe3c39 and eco/rtl.patch,95d4775,routed (sign-off corner parasitics),eco,0.242,0.661,0.120,0.00,1.296,closing_rev5.rst

@@ -455,5 +455,5 @@ loaded in one session, the fast view took the slow corner's clock-to-output.
 If you regenerate the views, keep to one corner in each session.
 
 The views carry the block's timing as routed. The base meets setup
-(+0.116 ns) and hold (+0.018 ns) at sign-off, and @ECO_VIEWS_SENTENCE@
+(+0.116 ns) and hold (+0.018 ns) at sign-off, and the band threshold revision reads +0.120 ns of setup in the flow's report on sign-off's corner parasitics (``make report STAGE=6_final VARIANT=eco``), its sign-off not yet recorded
 (``runs/closing_rev5.rst``).

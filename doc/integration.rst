@@ -407,8 +407,10 @@ rows). To apply a threshold to exactly one frame, you hold its packet back
 until the previous frame's last result has left. If you write 0 into the
 field, both revisions give the same traces, so one driver serves both.
 
-None of the revision's timing, power or IR figures is measured yet, because
-no sign-off of its layout is recorded.
+The revision's layout meets setup at sign-off's slow corner, +0.120 ns in
+the flow's report on sign-off's corner parasitics, and its sign-off's timing,
+electrical, power and IR groups pass (``runs/closing_rev5.rst``). Its DRC
+was still running when this was written.
 
 Hand-off views
 --------------

@@ -96,6 +96,17 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - base: layout A clean in all nine groups, final layout's run unfinished; revision not run
      - base 859,674 um2, revision 859,766 um2
      - M stage, registered ring select, timing-driven placement, chains by clock gate, corner wire parasitics
+   * - :doc:`closing_rev5`
+     - ``3fe3c39``
+     - ``6a2927c``, ``95d4775`` (base rebuilt from synthesis by ``make signoff``)
+     - GDS and full sign-off, both revisions
+     - base +0.116 ns, revision +0.120 ns (flow report on sign-off parasitics)
+     - 0 ns
+     - base +0.018 ns at fast
+     - 0
+     - base: 0 in every group of the release run; revision: 0 in the sessions that had ended, two running
+     - base 859,719 um2, revision 859,949 um2
+     - clock buffers only where clock slew is over, SRAM inputs sized with a tenth to spare, revision's compare beside its registers and repaired in a second round
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

@@ -98,7 +98,77 @@ stops ``make``, and the stage is run again.
 Base: recorded sign-off
 -----------------------
 
-SIGNOFF_BASE_PLACEHOLDER
+The recorded sign-off is the one of ``make signoff`` from an empty
+``build/`` at commit ``95d4775``, which rebuilt the base from synthesis with
+eight threads. Its ECO stage log matched the one of attempt 2 line for line
+(9 sinks moved, one clock buffer for two registers, 45, 33, 7 and 3 drivers
+resized, 55 nets buffered, 1,674 nets rerouted, 0 router violations), and
+``make report STAGE=6_final VARIANT=final`` gave the same slacks. A release run of the layout (``signoff run signoff/anguilla_occ.toml
+--release -j 3``, ``--out build/signoff/release-base``) ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2322 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  slack        39 of 39 items passed, 1912 s
+   PASS  electrical   19 of 19 items passed, 1907 s
+   PASS  clocks       16 of 16 items passed, 2953 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS anguilla_occ: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC ran the kit's deck in the front, back and wells groups with no
+marker; the Metal1 rules are in the back group. The ``record`` item compared
+its figures with the earlier recorded run of ``runs/signoff.csv``, all
+within 2%. Density is not checked by the command, and the two SRAM macro
+types are black boxes in DRC and LVS.
+
+The recorded run that ``make signoff`` started beside it (``-j 8
+--record``, ``--out build/signoff/full``) runs the kit's extra rules in six
+more sessions. Every other group had passed, and five of the six extra
+sessions had ended, when this record was written; the latch-up session
+(rules ``LU.c`` and ``LU.c1``) had run for over three hours on one core.
+``runs/signoff.csv`` therefore still holds the earlier recorded SIGNOFF PASS
+of the identical layout.
+
+The project's checks then ran on the same database (``make scan-flush
+check-layout check-pins xcheck``): the nine chains flushed (8 x 758 or 759 and 290 flops),
+``LAYOUT CHECK PASS`` (utilization 54.2%), the 540 pins matched the pin table
+and ``XCHECK PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - recorded in :doc:`route_rev5`
+     - signed off here
+   * - setup at slow
+     - +0.116 ns
+     - +0.116 ns
+   * - hold at fast
+     - +0.022 ns
+     - +0.018 ns
+   * - slew, capacitance, fanout
+     - 3 ``A_DIN`` pins over slew
+     - 0 pins over; worst ``A_DIN[25]`` 0.548 ns against 0.595 ns
+   * - clock slew at typical
+     - 160.6 ps
+     - 148.7 ps
+   * - DRC
+     - final layout's run unfinished
+     - 0 violations in every group
+   * - fetch loop at slow
+     - +0.242 ns to registers, +1.456 ns to the SRAM addresses
+     - +0.242 ns and +1.541 ns
+   * - cell area
+     - 859,674 um2
+     - 859,719 um2
+   * - power on the workload
+     - 68.3 mW
+     - 68.3 mW
+   * - verdict
+     - SIGNOFF FAIL (electrical, clocks), DRC unfinished
+     - SIGNOFF PASS
 
 Band threshold revision
 -----------------------
@@ -139,10 +209,10 @@ frozen groups:
      - buffer beside each threshold flop for the compare, the AND and last
        compare gate sized up; both rounds leave the base's nets alone and
        legalize with every unchanged cell locked
-     - REV_R2_SETUP
-     - REV_R2_FAIL
-     - REV_R2_OTHER
-     - REV_R2_TOUCHED
+     - +0.120 ns (``make report``); sign-off's ``slack`` passes
+     - 0
+     - none in the groups that ended (DRC running, see below)
+     - 31 by ``scripts/check_eco.tcl`` (19 added, 12 moved)
 
 In R1 the worst path started at ``u_config.band_threshold[1]``, which the
 second round had sized to ``sg13g2_sdfrbpq_2`` but which still took 0.98 ns
@@ -151,9 +221,62 @@ the stage's tightened limits (2.25 ns, 0.27 pF) resized 28 drivers and
 buffered 29 nets, nearly all of the base, and the legalization after it moved
 16 clock buffers, which the frozen clock tree check lists.
 
-REVISION_PLACEHOLDER
+R2 is the layout of commit ``95d4775``, built again by ``make eco-signoff``
+on the rebuilt base. The edit round placed the compare beside ``d_width``
+and the gated class beside ``d_class`` and rerouted 88 nets; the repair
+round found nothing to repair and rerouted none:
+
+.. code-block:: text
+
+   band threshold: 3 pins moved to the gated class, 2 gates copied, 3 kept
+   band threshold: compare placed at (1840.6, 664.8), gated class at (1539.7, 818.7)
+   eco: 48301 unchanged cells locked for legalization
+   eco: rerouting 88 nets (touched 88)
+   eco: detailed route took 884 s with 0 violations
+   eco: 48333 unchanged cells locked for legalization
+   eco: rerouting 0 nets ()
+
+Its sign-off (``make eco-signoff``, ``signoff run
+signoff/anguilla_occ_eco.toml -j 8 --record``, ``--out build/signoff/eco``)
+had passed every group but DRC and the end-of-run goals when this record was
+written:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  electrical   19 of 19 items passed, 375 s
+   PASS  slack        39 of 39 items passed, 384 s
+   PASS  gatesim      8 of 8 items passed, 396 s
+   PASS  frozen       5 of 5 items passed, 499 s
+           note: clock_tree: frozen.except allows 6 changes
+   PASS  clocks       16 of 16 items passed, 570 s
+   PASS  lvs          11 of 11 items passed, 1501 s
+
+Its DRC runs the same sessions as the base's. The front, back and wells
+groups and four of the six extra sessions had ended, and two (the latch-up
+rules ``LU.c`` and ``LU.c1`` among them) were still running, so the
+revision's figures in ``runs/signoff.csv`` are still those of the earlier
+layout with -3.121 ns.
+
+On the same database ``make scan-flush check-layout check-pins check-eco
+CHECK_SPARES=0`` passed: the nine chains flush (8 x 758 or 759 and 290
+flops), the layout check passes every item but the spare cells, which it
+does not judge on a revision that uses them, the 540 pins match the pin
+table, and the comparison with the base finds the 8 SRAMs, the 47,585
+supply shapes and the 288 pass-through flops unchanged and the three new
+flops on the leaves and chains of the spares they replace. ``make report
+STAGE=6_final VARIANT=eco`` gives +0.120 ns for ``core_clk`` at slow,
++0.242 ns on the fetch loop to registers and +0.661 ns to the window SRAM
+addresses, from ``u_config.band_threshold[1]``, which ``runs/fetch_loop.csv``
+records.
 
 Not checked
 -----------
 
-NOT_CHECKED_PLACEHOLDER
+- The recorded base run and the revision's sign-off had not ended their
+  DRC when this record was written (see above), and no release run of the
+  revision was made.
+- DRC density is not checked by the sign-off command, and the SRAM macros
+  are black boxes in DRC and LVS.
+- The ECO stage's two start-up crashes were not traced to a cause.
+- The long capacitance detour of ``_52626_`` in attempt 1 was not traced.

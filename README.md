@@ -19,48 +19,53 @@ The base revision is **signed off**. `make signoff` from an empty `build/`
 rebuilt it from synthesis, and a release sign-off of that layout
 (`signoff run signoff/anguilla_occ.toml --release`) ended SIGNOFF PASS in
 every group, DRC and the comparison with `runs/signoff.csv` included. The
-recorded run of the same layout, which also runs the kit's extra DRC rules,
-had not finished at this commit; the figures in `runs/signoff.csv` are the
-earlier recorded SIGNOFF PASS of an identical layout (same flow, same stage
-log, same slacks).
+scan flush, the layout and pin checks and the four-state check passed on it.
+The recorded run of the same layout, which also runs the kit's extra DRC
+rules, was still in its latch-up rules at this commit, so `runs/signoff.csv`
+holds the earlier recorded SIGNOFF PASS of an identical layout (same flow,
+same stage log, same slacks).
 
 The band threshold revision was laid out again on this base. Its sign-off
-had not finished at this commit, and its figures below are not yet recorded.
-No release has been tagged.
+had passed every group but DRC, which was still running, and the goals,
+which are judged at the end; it is not signed off at this commit. Its
+project checks passed. No release has been tagged.
 
 ## Targets and results
 
-Figures come from RTL revision 5 (commit `3fe3c39`), laid out and signed off
-by `make signoff` from an empty `build/` at commit `95d4775` (run record
-`runs/closing_rev5.rst`). The base is variant `final`, the band threshold
-revision variant `eco` with `eco/rtl.patch`. Setup and hold are at
+Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
+`build/` at commit `95d4775` by `make signoff` (then the base alone) and
+`make eco-signoff` (run record `runs/closing_rev5.rst`). The base is variant
+`final`, with its figures from the release sign-off of that layout. The band
+threshold revision is variant `eco` with `eco/rtl.patch`, with its figures
+from the groups of its sign-off that had ended, the flow's report and the
+project's checks. Setup and hold are at
 sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 3% setup uncertainty and 50 ps hold uncertainty.
 
 | target | required | base | band threshold revision | status |
 |---|---|---|---|---|
-| throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | not recorded at this commit | met |
-| function | traces equal to the model, cycle for cycle | 12 of 12 bench cases; gate-level 24 of 24 runs, synthesized and final netlists | not recorded at this commit | met |
-| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow, 0 failing endpoints | not recorded at this commit | met |
-| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns at slow (`make report`) | not recorded at this commit | met |
-| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | not recorded at this commit | met |
-| fetch loop | positive slack at sign-off's slow corner | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | not recorded at this commit | met |
-| port budgets | constrained from the mean clock arrival | `constrained`, `sdc` and port skew pass | not recorded at this commit | met |
-| pass-through | exactly two `mem_clk` stages | 144 of 144 bits (`scripts/check_layout.tcl`) | not recorded at this commit | met |
+| throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | 16.133 cycles a block at threshold 4 (recorded earlier, same RTL and bench) | met |
+| function | traces equal to the model, cycle for cycle | 12 of 12 bench cases; gate-level 24 of 24 runs, synthesized and final netlists | `bench` and `gatesim` pass on the patched copy and the revision's netlists | met |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow, 0 failing endpoints | +0.120 ns at slow (`make report`); `slack` passes | met |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns at slow (`make report`) | +1.296 ns at slow (`make report`) | met |
+| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | `slack` passes at every corner | met |
+| fetch loop | positive slack at sign-off's slow corner | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.242 ns to registers, +0.661 ns to the window SRAM addresses | met |
+| port budgets | constrained from the mean clock arrival | `constrained`, `sdc` and port skew pass | `constrained`, `sdc` and `clocks` pass | met |
+| pass-through | exactly two `mem_clk` stages | 144 of 144 bits (`scripts/check_layout.tcl`) | 144 of 144 bits, the base's flops unchanged (`scripts/check_eco.tcl`) | met |
 | outline | 1.6:1, long side east-west | core 2,054.40 x 1,285.20 um (1.599:1), die 2,085.12 x 1,315.44 um (2.743 mm2, within the locked 2.70 to 2.76) | the base's | met |
-| utilization | 52% | 54.2% (cells 859,719 um2, SRAMs 570,676 um2) | not recorded at this commit | 2.2 points over, in the locked outline |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; `routing` passes | not recorded at this commit | met |
-| static IR drop | at most 3% per rail | 0.23% (2.7 mV) | not recorded at this commit | met |
-| slew, capacitance, fanout | within Liberty and the SDC | 0 pins over at every corner; worst slew 0.548 ns at an SRAM `A_DIN` (at most 0.595) | not recorded at this commit | met |
-| clock slew | at most 150 ps at typical | 148.7 ps | not recorded at this commit | met |
-| size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | not recorded at this commit | reported |
-| scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | not recorded at this commit | met |
-| LVS | clean | clean | not recorded at this commit | met |
-| DRC | clean, every rule group | 0 violations in every rule group (density not checked) | not recorded at this commit | met |
-| antennas | clean | clean | not recorded at this commit | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | not recorded at this commit | met |
-| mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | not recorded at this commit | met |
-| ECO disturbance | cells added plus moved at most 400 | not applicable | not recorded at this commit | met |
+| utilization | 52% | 54.2% (cells 859,719 um2, SRAMs 570,676 um2) | 54.2% (cells 859,949 um2) | 2.2 points over, in the locked outline |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5; `routing` passes | `routing` passes | met |
+| static IR drop | at most 3% per rail | 0.23% (2.7 mV) | `ir` passes | met |
+| slew, capacitance, fanout | within Liberty and the SDC | 0 pins over at every corner; worst slew 0.548 ns at an SRAM `A_DIN` (at most 0.595) | `electrical` passes, 19 of 19 items | met |
+| clock slew | at most 150 ps at typical | 148.7 ps | `clocks` passes; clock tree frozen but for the 3 renamed spares | met |
+| size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | 19 cells added, 3 removed (`scripts/check_eco.tcl`) | reported |
+| scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | flushed, the 3 new flops on the spares' chains | met |
+| LVS | clean | clean | clean | met |
+| DRC | clean, every rule group | 0 violations in every rule group (density not checked) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | open |
+| antennas | clean | clean | clean | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage` passes | met |
+| mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | `mutants` passes | met |
+| ECO disturbance | cells added plus moved at most 400 | not applicable | 31 by `scripts/check_eco.tcl` (19 added, 12 moved); the sign-off goal not yet reported | open |
 | power | reported | 68.3 mW on the workload | not recorded at this commit | reported |
 
 ## What is closed and what is open
@@ -79,8 +84,9 @@ Open:
   (45% to 55%) passes.
 - **DRC density** is not checked by the sign-off command, and the SRAM
   macros are black boxes in DRC and LVS.
-- **Band threshold revision**: its sign-off and checks were running at this
-  commit.
+- **Band threshold revision**: DRC and the goals of its sign-off were still
+  running at this commit, its figures in `runs/signoff.csv` are those of the
+  earlier layout (setup -3.121 ns), and no release run of it was made.
 
 ## Tools you need
 

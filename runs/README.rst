@@ -104,7 +104,7 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - 0 ns
      - base +0.018 ns at fast
      - 0
-     - base: 0 in every group of the release run; revision: 0 in the sessions that had ended, two running
+     - base: 0 in every group and extra session; revision: 0 in the sessions that had ended, two running
      - base 859,719 um2, revision 859,949 um2
      - clock buffers only where clock slew is over, SRAM inputs sized with a tenth to spare, revision's compare beside its registers and repaired in a second round
 

@@ -124,12 +124,20 @@ within 2%. Density is not checked by the command, and the two SRAM macro
 types are black boxes in DRC and LVS.
 
 The recorded run that ``make signoff`` started beside it (``-j 8
---record``, ``--out build/signoff/full``) runs the kit's extra rules in six
-more sessions. Every other group had passed, and five of the six extra
-sessions had ended, when this record was written; the latch-up session
-(rules ``LU.c`` and ``LU.c1``) had run for over three hours on one core.
-``runs/signoff.csv`` therefore still holds the earlier recorded SIGNOFF PASS
-of the identical layout.
+--record``, ``--out build/signoff/full``) also runs the kit's extra rules in
+six more sessions, and its latch-up session (rules ``LU.c`` and ``LU.c1``)
+ran for about four hours on one core. It ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 14827 s
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS anguilla_occ: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures written to ``runs/signoff.csv`` equal those of the earlier
+recorded run, so the file did not change, and ``make signoff`` then ran the
+project's checks below on the same database.
 
 The project's checks then ran on the same database (``make scan-flush
 check-layout check-pins xcheck``): the nine chains flushed (8 x 758 or 759 and 290 flops),
@@ -273,9 +281,8 @@ records.
 Not checked
 -----------
 
-- The recorded base run and the revision's sign-off had not ended their
-  DRC when this record was written (see above), and no release run of the
-  revision was made.
+- The revision's sign-off had not ended its DRC when this record was
+  written (see above), and no release run of the revision was made.
 - DRC density is not checked by the sign-off command, and the SRAM macros
   are black boxes in DRC and LVS.
 - The ECO stage's two start-up crashes were not traced to a cause.

@@ -16,14 +16,12 @@ routed base.
 ## Status
 
 The base revision is **signed off**. `make signoff` from an empty `build/`
-rebuilt it from synthesis, and a release sign-off of that layout
-(`signoff run signoff/anguilla_occ.toml --release`) ended SIGNOFF PASS in
-every group, DRC and the comparison with `runs/signoff.csv` included. The
-scan flush, the layout and pin checks and the four-state check passed on it.
-The recorded run of the same layout, which also runs the kit's extra DRC
-rules, was still in its latch-up rules at this commit, so `runs/signoff.csv`
-holds the earlier recorded SIGNOFF PASS of an identical layout (same flow,
-same stage log, same slacks).
+at commit `95d4775` rebuilt it from synthesis and ended SIGNOFF PASS in every
+group, DRC with the kit's extra rules included, recorded with `--record` in
+`runs/signoff.csv`; the scan flush, the layout and pin checks and the
+four-state check then passed on the same database. A release sign-off of the
+layout (`signoff run signoff/anguilla_occ.toml --release`) also ended
+SIGNOFF PASS.
 
 The band threshold revision was laid out again on this base. Its sign-off
 had passed every group but DRC, which was still running, and the goals,
@@ -35,7 +33,7 @@ project checks passed. No release has been tagged.
 Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
 `build/` at commit `95d4775` by `make signoff` (then the base alone) and
 `make eco-signoff` (run record `runs/closing_rev5.rst`). The base is variant
-`final`, with its figures from the release sign-off of that layout. The band
+`final`, with its figures from its recorded sign-off. The band
 threshold revision is variant `eco` with `eco/rtl.patch`, with its figures
 from the groups of its sign-off that had ended, the flow's report and the
 project's checks. Setup and hold are at

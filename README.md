@@ -59,7 +59,7 @@ sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 | size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | 19 cells added, 3 removed (`scripts/check_eco.tcl`) | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | flushed, the 3 new flops on the spares' chains | met |
 | LVS | clean | clean | clean | met |
-| DRC | clean, every rule group | 0 violations in every rule group (density not checked) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | open |
+| DRC | clean, every rule group | 0 violations in every rule group (density not checked) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met, revision open |
 | antennas | clean | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage` passes | met |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | `mutants` passes | met |

@@ -110,6 +110,21 @@ views: finish eco-layout
 	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh $(FINAL) $(VIEWS)/base
 	THREADS=$(THREADS) WORK_HOME=$(FLOW_WORK) scripts/views.sh eco $(VIEWS)/eco
 
+# The kit's density rules on a revision's GDS, with the main DRC rules
+# The sign-off configurations leave density out, and the GDS carries no fill;
+# this run measures each layer against the kit's density rules. It is
+# expected to fail (runs/density_probe.rst). DENSITY_OF names the revision.
+DENSITY_OF ?= anguilla_occ
+.PHONY: density
+density:
+	mkdir -p $(BUILD)/density
+	grep -q '^\[files\]$$' signoff/$(DENSITY_OF).toml
+	! grep -q '^\[decks\]' signoff/$(DENSITY_OF).toml
+	sed 's/^\[files\]$$/[decks]\ndensity = true\nextra_rules = false\n\n[files]/' \
+		signoff/$(DENSITY_OF).toml > $(BUILD)/density/$(DENSITY_OF).toml
+	signoff run $(BUILD)/density/$(DENSITY_OF).toml --only drc -j $(THREADS) \
+		--out $(BUILD)/signoff/density-$(DENSITY_OF)
+
 # Timing report of a stage's database
 STAGE ?= 3_place
 report:

@@ -107,6 +107,17 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - base: 0 in every group and extra session; revision: 0 in the sessions that had ended, two running
      - base 859,719 um2, revision 859,949 um2
      - clock buffers only where clock slew is over, SRAM inputs sized with a tenth to spare, revision's compare beside its registers and repaired in a second round
+   * - :doc:`density_probe`
+     - ``3fe3c39``
+     - ``95d4775``
+     - DRC with the kit's density rules, both revisions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the main rules; 13 density rules fail (no fill)
+     - as in :doc:`closing_rev5`
+     - density left open: Activ at 29.84% can't reach 35% outside the cells; the chip's fill has to meet it
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

@@ -120,8 +120,9 @@ resized, 55 nets buffered, 1,674 nets rerouted, 0 router violations), and
 Its DRC ran the kit's deck in the front, back and wells groups with no
 marker; the Metal1 rules are in the back group. The ``record`` item compared
 its figures with the earlier recorded run of ``runs/signoff.csv``, all
-within 2%. Density is not checked by the command, and the two SRAM macro
-types are black boxes in DRC and LVS.
+within 2%. The configuration leaves the kit's density rules out, which
+:doc:`density_probe` runs apart, and the two SRAM macro types are black
+boxes in DRC and LVS.
 
 The recorded run that ``make signoff`` started beside it (``-j 8
 --record``, ``--out build/signoff/full``) also runs the kit's extra rules in
@@ -283,7 +284,8 @@ Not checked
 
 - The revision's sign-off had not ended its DRC when this record was
   written (see above), and no release run of the revision was made.
-- DRC density is not checked by the sign-off command, and the SRAM macros
-  are black boxes in DRC and LVS.
+- The sign-off configurations leave the kit's density rules out; run apart
+  in :doc:`density_probe`, they fail on both revisions. The SRAM macros are
+  black boxes in DRC and LVS.
 - The ECO stage's two start-up crashes were not traced to a cause.
 - The long capacitance detour of ``_52626_`` in attempt 1 was not traced.

@@ -59,7 +59,7 @@ sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 | size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | 19 cells added, 3 removed (`scripts/check_eco.tcl`) | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | flushed, the 3 new flops on the spares' chains | met |
 | LVS | clean | clean | clean | met |
-| DRC | clean, every rule group | 0 violations in every rule group (density not checked) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met, revision open |
+| DRC | clean, every rule group | 0 violations in every rule group; the kit's density rules, run apart, fail (no fill, `runs/density_probe.rst`) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met, revision open |
 | antennas | clean | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage` passes | met |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | `mutants` passes | met |
@@ -80,8 +80,15 @@ Open:
 - **Utilization** is 54.2% against the plan's 52%, since revision 5 added
   1,068 flops in the outline that the limits hold. The layout check's window
   (45% to 55%) passes.
-- **DRC density** is not checked by the sign-off command, and the SRAM
-  macros are black boxes in DRC and LVS.
+- **DRC density**: the sign-off configurations leave the kit's density
+  rules out (the command's `[decks] density`, off for a block by default).
+  `make density` runs them apart on either revision, and both fail 13 of
+  them: the GDS has no fill, every metal layer is at its routing density
+  (Metal2 13.8% against at least 35%), and Activ is at 29.8% against at
+  least 35% with only 8.5% of the die outside cells, where the command
+  allows fill. The chip's fill has to meet these rules
+  (`runs/density_probe.rst`).
+- The SRAM macros are black boxes in DRC and LVS.
 - **Band threshold revision**: DRC and the goals of its sign-off were still
   running at this commit, its figures in `runs/signoff.csv` are those of the
   earlier layout (setup -3.121 ns), and no release run of it was made.
@@ -107,11 +114,14 @@ Open:
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
 | `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base from the spare cells, and its sign-off with `--record` and its checks against the base |
 | `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
+| `make density DENSITY_OF=anguilla_occ` | the kit's DRC deck with its density rules on a revision's GDS (`anguilla_occ` or `anguilla_occ_eco`), apart from sign-off; it fails, see `runs/density_probe.rst` |
 | `make report STAGE=6_final VARIANT=final` | a timing report of a stage's database on sign-off's corner parasitics, with the fetch loop's slack |
 | `make picture STAGE=3_place` | a picture of a stage's database in `build/pictures` |
 
 `build/` can be a link to a folder elsewhere. A clean `make signoff` takes
-about three hours on 15 cores at `THREADS=8`.
+about twelve hours on 15 cores at `THREADS=8`: about two to the base's GDS,
+about four for each recorded sign-off, most of it the kit's latch-up rules on
+one core, and about one for the revision's layout.
 
 ## Documents
 

@@ -59,7 +59,7 @@ sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 | size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | 19 cells added, 3 removed (`scripts/check_eco.tcl`) | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | flushed, the 3 new flops on the spares' chains | met |
 | LVS | clean | clean | clean | met |
-| DRC | clean, every rule group | 0 violations in every rule group; the kit's density rules, run apart, fail (no fill, `runs/density_probe.rst`) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met, revision open |
+| DRC | clean, every rule group | 0 violations in every rule group; the kit's density rules, run apart, fail (no fill, `runs/density_probe.rst`) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met but density, revision open |
 | antennas | clean | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage` passes | met |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | `mutants` passes | met |
@@ -69,11 +69,12 @@ sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 ## What is closed and what is open
 
 Closed on the base: function, bench, model, coverage, mutants, gate-level
-simulation, equivalence, LVS, DRC, crossings, constraints, setup and hold at
-every corner in both modes, slew, capacitance and fanout, clock slew, the
-fetch loop, placement, macros, the grid and IR drop, routing, antennas and
-parasitics, with the scan flush, the layout and pin checks and the
-four-state check on the same database.
+simulation, equivalence, LVS, DRC in the rules that sign-off runs (density
+open, below), crossings, constraints, setup and hold at every corner in both
+modes, slew, capacitance and fanout, clock slew, the fetch loop, placement,
+macros, the grid and IR drop, routing, antennas and parasitics, with the scan
+flush, the layout and pin checks and the four-state check on the same
+database.
 
 Open:
 

@@ -310,10 +310,23 @@ Metal5. The chip must route nothing across the block below TopMetal2.
 The specification's static IR drop limit of 3% per rail covers the block and
 the chip grid together, because their drops add. The block's own share is its
 drop from the TopMetal1 pins to the cells. Sign-off measured 0.23% (2.7 mV)
-on revision 5's recorded layout (run record ``runs/route_rev5.rst``), which
+on revision 5's recorded layout (run record ``runs/closing_rev5.rst``), which
 leaves 2.77% for the chip grid up to those pins. The same run gives 68.3 mW on
 the sustained workload, and the band threshold revision 66.9 mW at a
 threshold of 4.
+
+Fill
+~~~~
+
+The block's GDS carries filler cells and no fill shapes. Against the kit's
+density rules, which sign-off's configuration leaves out, both revisions
+stand at 29.84% Activ (at least 35%), 25.86% Metal1, 13.79% Metal2, 20.2%
+Metal3, 11.8% Metal4, 10.1% Metal5 and 5.70% TopMetal1 (each at least 35%,
+TopMetal1 at least 25%), and nothing on TopMetal2 (``runs/density_probe.rst``).
+The chip's fill must bring these up over the block. Only 8.5% of the die is
+outside every cell; the filler cells, 39% of the die, hold no device layer,
+so Activ fill has to go over them to reach 35%. Extraction for the block's
+timing excludes fill: re-time the block with the chip's fill in place.
 
 Scan
 ----
@@ -330,12 +343,12 @@ and the chains exist only in the layout netlist.
      - clock
      - scan input
      - scan output
-     - flops a chain, revision 4
+     - flops a chain, revision 5
    * - 8
      - ``core_clk``
      - ``scan_in[7:0]``
      - ``scan_out[7:0]``
-     - 624 or 625
+     - 758 or 759
    * - 1
      - ``mem_clk``
      - ``scan_mem_in``
@@ -343,8 +356,10 @@ and the chains exist only in the layout netlist.
      - 290
 
 No chain mixes clocks or ends on the first stage of a reset synchronizer.
-Revision 5 adds 1,068 flops, and its chain lengths are not yet measured.
-``make scan-flush`` prints the length of every chain of a layout database.
+The lengths are those that ``make scan-flush`` printed for the base's final
+database (``runs/closing_rev5.rst``). The band threshold revision's three new
+flops are spare scan flops already on the chains, so its lengths are the
+same.
 
 ``test_mode`` is held high for the whole test. It bypasses both reset
 synchronizers, so the tester drives ``core_rst_n`` and ``mem_rst_n``

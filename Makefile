@@ -103,6 +103,14 @@ base-signoff: finish
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 
+# Release sign-off of each revision, after make signoff has recorded both
+.PHONY: release release-base release-eco
+release: release-base release-eco
+release-base:
+	signoff run signoff/anguilla_occ.toml --release -j $(THREADS) --out $(BUILD)/signoff/release-base
+release-eco:
+	signoff run signoff/anguilla_occ_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/release-eco
+
 # Hand-off views of both revisions: GDS, LEF, Liberty at slow and fast,
 # netlist, SPEF for each sign-off corner and SDC for each mode
 VIEWS := $(BUILD)/views

@@ -115,6 +115,7 @@ Open:
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
 | `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base from the spare cells, and its sign-off with `--record` and its checks against the base |
 | `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
+| `make release` | the release sign-off (`--release`) of both revisions, after `make signoff` has recorded them |
 | `make density DENSITY_OF=anguilla_occ` | the kit's DRC deck with its density rules on a revision's GDS (`anguilla_occ` or `anguilla_occ_eco`), apart from sign-off; it fails, see `runs/density_probe.rst` |
 | `make report STAGE=6_final VARIANT=final` | a timing report of a stage's database on sign-off's corner parasitics, with the fetch loop's slack |
 | `make picture STAGE=3_place` | a picture of a stage's database in `build/pictures` |

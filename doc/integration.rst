@@ -422,10 +422,10 @@ rows). To apply a threshold to exactly one frame, you hold its packet back
 until the previous frame's last result has left. If you write 0 into the
 field, both revisions give the same traces, so one driver serves both.
 
-The revision's layout meets setup at sign-off's slow corner, +0.120 ns in
-the flow's report on sign-off's corner parasitics, and its sign-off's timing,
-electrical, power and IR groups pass (``runs/closing_rev5.rst``). Its DRC
-was still running when this was written.
+The revision's recorded sign-off ends SIGNOFF PASS: setup +0.120 ns at the
+slow corner, hold +0.042 ns at the fast corner, DRC with the kit's extra
+rules clean, and 26 cells added or moved against at most 400
+(``runs/closing_rev5.rst``).
 
 Hand-off views
 --------------
@@ -471,6 +471,6 @@ Each Liberty view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow corner's clock-to-output.
 If you regenerate the views, keep to one corner in each session.
 
-The views carry the block's timing as routed. The base meets setup
-(+0.116 ns) and hold (+0.018 ns) at sign-off, and the band threshold revision reads +0.120 ns of setup in the flow's report on sign-off's corner parasitics (``make report STAGE=6_final VARIANT=eco``), its sign-off not yet recorded
-(``runs/closing_rev5.rst``).
+The views carry the block's timing as routed. At sign-off the base meets
+setup by +0.116 ns and hold by +0.018 ns, and the band threshold revision
+setup by +0.120 ns and hold by +0.042 ns (``runs/closing_rev5.rst``).

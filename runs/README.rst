@@ -102,9 +102,9 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - GDS and full sign-off, both revisions
      - base +0.116 ns, revision +0.120 ns (flow report on sign-off parasitics)
      - 0 ns
-     - base +0.018 ns at fast
+     - base +0.018 ns, revision +0.042 ns at fast (sign-off)
      - 0
-     - base: 0 in every group and extra session; revision: 0 in the sessions that had ended, two running
+     - base: 0 in every group and extra session; revision: 0 in every group and extra session
      - base 859,719 um2, revision 859,949 um2
      - clock buffers only where clock slew is over, SRAM inputs sized with a tenth to spare, revision's compare beside its registers and repaired in a second round
    * - :doc:`density_probe`

@@ -220,7 +220,7 @@ frozen groups:
        legalize with every unchanged cell locked
      - +0.120 ns (``make report``); sign-off's ``slack`` passes
      - 0
-     - none in the groups that ended (DRC running, see below)
+     - none
      - 31 by ``scripts/check_eco.tcl`` (19 added, 12 moved)
 
 In R1 the worst path started at ``u_config.band_threshold[1]``, which the
@@ -267,6 +267,28 @@ rules ``LU.c`` and ``LU.c1`` among them) were still running, so the
 revision's figures in ``runs/signoff.csv`` are still those of the earlier
 layout with -3.121 ns.
 
+That run was stopped before its DRC ended. The same command (``signoff run
+signoff/anguilla_occ_eco.toml -j 8 --out build/signoff/eco --record``) was
+run again on the same database, from commit ``98c0f25``, and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 15111 s
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_block=16.133 ... cell_area_um2=8.5995e+05 power_mw=66.86
+            setup_slack_ns=0.11993 hold_slack_ns=0.041754 ... eco_cells_touched=26
+   SIGNOFF PASS anguilla_occ_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other group passed as in the run above. ``eco_cells_touched`` is 26
+(at most 400): the command counts 14 cells added and 12 moved, with 3
+removed and 4 resized. ``scripts/check_eco.tcl``, which counts each of the
+three renamed spares as one added and one removed, finds 19 added and 12
+moved; the remaining difference of two was not traced cell by cell. The
+figures replace the earlier layout's rows in ``runs/signoff.csv`` (setup
+-3.121 ns there before).
+
 On the same database ``make scan-flush check-layout check-pins check-eco
 CHECK_SPARES=0`` passed: the nine chains flush (8 x 758 or 759 and 290
 flops), the layout check passes every item but the spare cells, which it
@@ -282,8 +304,7 @@ records.
 Not checked
 -----------
 
-- The revision's sign-off had not ended its DRC when this record was
-  written (see above), and no release run of the revision was made.
+- No release run of the revision was made.
 - The sign-off configurations leave the kit's density rules out; run apart
   in :doc:`density_probe`, they fail on both revisions. The SRAM macros are
   black boxes in DRC and LVS.

@@ -23,10 +23,11 @@ four-state check then passed on the same database. A release sign-off of the
 layout (`signoff run signoff/anguilla_occ.toml --release`) also ended
 SIGNOFF PASS.
 
-The band threshold revision was laid out again on this base. Its sign-off
-had passed every group but DRC, which was still running, and the goals,
-which are judged at the end; it is not signed off at this commit. Its
-project checks passed. No release has been tagged.
+The band threshold revision is **signed off** as well: `make eco-signoff` on
+the rebuilt base ended SIGNOFF PASS in every group, DRC with the kit's extra
+rules included, recorded with `--record`, and its scan flush, layout, pin and
+revision checks passed. No release run of the revision was made, so no
+release has been tagged.
 
 ## Targets and results
 
@@ -35,18 +36,17 @@ Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
 `make eco-signoff` (run record `runs/closing_rev5.rst`). The base is variant
 `final`, with its figures from its recorded sign-off. The band
 threshold revision is variant `eco` with `eco/rtl.patch`, with its figures
-from the groups of its sign-off that had ended, the flow's report and the
-project's checks. Setup and hold are at
+from its recorded sign-off, the flow's report and the project's checks. Setup and hold are at
 sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 3% setup uncertainty and 50 ps hold uncertainty.
 
 | target | required | base | band threshold revision | status |
 |---|---|---|---|---|
-| throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | 16.133 cycles a block at threshold 4 (recorded earlier, same RTL and bench) | met |
+| throughput, sustained workload | at most 22.8 cycles a block | 20.576 cycles a block (`workload` case) | 16.133 cycles a block at threshold 4 (`workload` case of the patched bench) | met |
 | function | traces equal to the model, cycle for cycle | 12 of 12 bench cases; gate-level 24 of 24 runs, synthesized and final netlists | `bench` and `gatesim` pass on the patched copy and the revision's netlists | met |
-| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow, 0 failing endpoints | +0.120 ns at slow (`make report`); `slack` passes | met |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow, 0 failing endpoints | +0.120 ns at slow, 0 failing endpoints | met |
 | mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns at slow (`make report`) | +1.296 ns at slow (`make report`) | met |
-| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | `slack` passes at every corner | met |
+| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | +0.042 ns at fast | met |
 | fetch loop | positive slack at sign-off's slow corner | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.242 ns to registers, +0.661 ns to the window SRAM addresses | met |
 | port budgets | constrained from the mean clock arrival | `constrained`, `sdc` and port skew pass | `constrained`, `sdc` and `clocks` pass | met |
 | pass-through | exactly two `mem_clk` stages | 144 of 144 bits (`scripts/check_layout.tcl`) | 144 of 144 bits, the base's flops unchanged (`scripts/check_eco.tcl`) | met |
@@ -59,12 +59,12 @@ sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
 | size | about 31,000 cells | 36,467 function cells, 48,701 placed (`doc/floorplan.rst`) | 19 cells added, 3 removed (`scripts/check_eco.tcl`) | reported |
 | scan | eight `core_clk` chains and one `mem_clk` chain | flushed in simulation (`make scan-flush`), 8 x 758 or 759 and 290 flops | flushed, the 3 new flops on the spares' chains | met |
 | LVS | clean | clean | clean | met |
-| DRC | clean, every rule group | 0 violations in every rule group; the kit's density rules, run apart, fail (no fill, `runs/density_probe.rst`) | running at this commit: front, back, wells and 4 of 6 extra sessions clean | base met but density, revision open |
+| DRC | clean, every rule group | 0 violations in every rule group; the kit's density rules, run apart, fail (no fill, `runs/density_probe.rst`) | 0 violations in every rule group; the density rules fail as on the base | met but density |
 | antennas | clean | clean | clean | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `coverage` passes | met |
 | mutants | 26 of 30 and 14 of 20 caught | 93.3% and 80% | `mutants` passes | met |
-| ECO disturbance | cells added plus moved at most 400 | not applicable | 31 by `scripts/check_eco.tcl` (19 added, 12 moved); the sign-off goal not yet reported | open |
-| power | reported | 68.3 mW on the workload | not recorded at this commit | reported |
+| ECO disturbance | cells added plus moved at most 400 | not applicable | 26 (`eco_cells_touched`: 14 added, 12 moved); `scripts/check_eco.tcl`, which counts each renamed spare as added, finds 19 and 12, a difference not traced cell by cell | met |
+| power | reported | 68.3 mW on the workload | 66.9 mW on the workload at threshold 4 | reported |
 
 ## What is closed and what is open
 
@@ -90,9 +90,8 @@ Open:
   allows fill. The chip's fill has to meet these rules
   (`runs/density_probe.rst`).
 - The SRAM macros are black boxes in DRC and LVS.
-- **Band threshold revision**: DRC and the goals of its sign-off were still
-  running at this commit, its figures in `runs/signoff.csv` are those of the
-  earlier layout (setup -3.121 ns), and no release run of it was made.
+- **Release**: no release run of the band threshold revision was made, and
+  no release is tagged.
 
 ## Tools you need
 

@@ -52,6 +52,12 @@ eco-signoff: eco-layout
 	signoff run signoff/anguilla_occ_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-eco \
 		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHECK_SPARES=0
+	$(MAKE) --no-print-directory eco-xcheck
+
+# Four-state check of the patched RTL
+.PHONY: eco-xcheck
+eco-xcheck: eco-apply
+	XCHECK_DESIGN=eco/design.json XCHECK_BUILD=$(BUILD)/xcheck-eco scripts/xcheck.sh
 
 # Revision against the base: SRAMs, grid, pass-through flops, new flops
 .PHONY: check-eco check-eco-test

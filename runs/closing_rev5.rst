@@ -301,6 +301,15 @@ STAGE=6_final VARIANT=eco`` gives +0.120 ns for ``core_clk`` at slow,
 addresses, from ``u_config.band_threshold[1]``, which ``runs/fetch_loop.csv``
 records.
 
+After the recorded run above, the same four checks were run again on the
+same database (``make scan-flush check-layout check-pins check-eco``, from
+commit ``dbd1c93``) with the same results: ``SCAN FLUSH PASS``, ``LAYOUT
+CHECK PARTIAL (spare cells not judged)``, ``check_pins: passed`` and ``ECO
+CHECK PASS`` (cells added 19, removed 3, moved 12, resized 4). The
+four-state check, which had run on the base's RTL only, was then run on the
+patched RTL as well (``make eco-xcheck``, now part of ``make eco-signoff``):
+4,003 core samples, 720 results, 0 unknown, ``XCHECK PASS``.
+
 Not checked
 -----------
 

@@ -16,10 +16,11 @@ build=${XCHECK_BUILD:-build/xcheck}
 bench=${XCHECK_BENCH:-tb/anguilla_occ_xcheck_tb.v}
 mkdir -p "$build" || fail "cannot create $build"
 
-# Take the RTL list from design.json
-echo "xcheck: reading the RTL list from design.json"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list in design.json"
+# Take the RTL list from design.json, or from XCHECK_DESIGN
+design=${XCHECK_DESIGN:-design.json}
+echo "xcheck: reading the RTL list from $design"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list in $design"
 
 # Compile with the kit's SRAM and cell models
 echo "xcheck: compiling $bench"

@@ -27,6 +27,7 @@ step model make model-test
 step cases make cases-check
 step eco-model make eco-model-test
 step xcheck make xcheck
+step eco-xcheck make eco-xcheck
 step function signoff run signoff/anguilla_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make ci-place
 step early make early

@@ -107,7 +107,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
+| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
 | `make finish` | the routed-database ECO stage on the base route (sizing, hold, clock sinks, open nets), fill and GDS, in variant `final` |
 | `make signoff` | every result from the committed files: the whole flow, the base's full sign-off with `--record` and its scan flush, layout, pin and four-state checks (`make base-signoff`), then `make eco-signoff` and `make views` |

@@ -99,7 +99,7 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
    * - :doc:`closing_rev5`
      - ``3fe3c39``
      - ``6a2927c``, ``95d4775`` (base rebuilt from synthesis by ``make signoff``)
-     - GDS and full sign-off, both revisions
+     - GDS, recorded and release sign-off, both revisions
      - base +0.116 ns, revision +0.120 ns (flow report on sign-off parasitics)
      - 0 ns
      - base +0.018 ns, revision +0.042 ns at fast (sign-off)

@@ -285,7 +285,8 @@ Every other group passed as in the run above. ``eco_cells_touched`` is 26
 (at most 400): the command counts 14 cells added and 12 moved, with 3
 removed and 4 resized. ``scripts/check_eco.tcl``, which counts each of the
 three renamed spares as one added and one removed, finds 19 added and 12
-moved; the remaining difference of two was not traced cell by cell. The
+moved. The difference of five added cells was not traced cell by cell, so
+it is not known whether the command counts the renamed spares. The
 figures replace the earlier layout's rows in ``runs/signoff.csv`` (setup
 -3.121 ns there before).
 
@@ -310,10 +311,32 @@ four-state check, which had run on the base's RTL only, was then run on the
 patched RTL as well (``make eco-xcheck``, now part of ``make eco-signoff``):
 4,003 core samples, 720 results, 0 unknown, ``XCHECK PASS``.
 
+Release runs
+------------
+
+``make release`` runs ``signoff run ... --release`` on each revision. The
+base's (``make release-base THREADS=6``, at commit ``6f376e6``, ``--out
+build/signoff/release-base``) and the revision's (``make release-eco
+THREADS=8``, started at commit ``dbd1c93`` with the ``runs/signoff.csv``
+that its recorded run had just written, committed unchanged in ``96d1bea``,
+``--out build/signoff/release-eco``) ended:
+
+.. code-block:: text
+
+   base      PASS  drc          3 of 3 items passed, 1204 s
+             PASS  record       16 of 16 items passed
+             SIGNOFF PASS anguilla_occ: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   revision  PASS  drc          3 of 3 items passed, 1086 s
+             PASS  record       17 of 17 items passed
+             SIGNOFF PASS anguilla_occ_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both DRC runs left the kit's extra rules out, by the command's rule for a
+release of over 10,000 cells; the recorded runs above ran them on the same
+GDS files. Release 1.0 is tagged ``v1.0``.
+
 Not checked
 -----------
 
-- No release run of the revision was made.
 - The sign-off configurations leave the kit's density rules out; run apart
   in :doc:`density_probe`, they fail on both revisions. The SRAM macros are
   black boxes in DRC and LVS.

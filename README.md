@@ -15,19 +15,22 @@ routed base.
 
 ## Status
 
-The base revision is **signed off**. `make signoff` from an empty `build/`
-at commit `95d4775` rebuilt it from synthesis and ended SIGNOFF PASS in every
-group, DRC with the kit's extra rules included, recorded with `--record` in
-`runs/signoff.csv`; the scan flush, the layout and pin checks and the
-four-state check then passed on the same database. A release sign-off of the
-layout (`signoff run signoff/anguilla_occ.toml --release`) also ended
-SIGNOFF PASS.
+**Release 1.0**, tagged `v1.0`. Both revisions are **signed off**. Each has
+a sign-off with `--record` that ended SIGNOFF PASS, DRC with the kit's
+extra rules included, and a release sign-off (`make release`) that also
+ended SIGNOFF PASS; the project's scan flush, layout, pin, four-state and
+revision checks pass on the same databases.
 
-The band threshold revision is **signed off** as well: `make eco-signoff` on
-the rebuilt base ended SIGNOFF PASS in every group, DRC with the kit's extra
-rules included, recorded with `--record`, and its scan flush, layout, pin and
-revision checks passed. No release run of the revision was made, so no
-release has been tagged.
+- The base was rebuilt from an empty `build/` by `make signoff` at commit
+  `95d4775` and recorded there. Its release run is at commit `6f376e6`.
+- The band threshold revision was laid out on that base by the same `make
+  signoff` and recorded from commit `98c0f25` (a second run of the same
+  command, the first having been stopped). Its release run started at
+  commit `dbd1c93` with the `runs/signoff.csv` that the recorded run had
+  just written, committed unchanged in `96d1bea`.
+
+The kit's density rules, which sign-off's configuration leaves out, fail on
+both revisions for want of fill and are left to the chip (see Open below).
 
 ## Targets and results
 
@@ -90,8 +93,11 @@ Open:
   allows fill. The chip's fill has to meet these rules
   (`runs/density_probe.rst`).
 - The SRAM macros are black boxes in DRC and LVS.
-- **Release**: no release run of the band threshold revision was made, and
-  no release is tagged.
+- The ECO stage's two start-up crashes in earlier runs were not traced to a
+  cause. The revision's cells added by the sign-off command (14) and by
+  `scripts/check_eco.tcl` (19, which counts each of the three renamed
+  spares as added) differ by five, which were not traced cell by cell
+  (`runs/closing_rev5.rst`).
 
 ## Tools you need
 

@@ -23,9 +23,10 @@ revision checks pass on the same databases.
 
 - The base was rebuilt from an empty `build/` by `make signoff` at commit
   `95d4775` and recorded there. Its release run is at commit `6f376e6`.
-- The band threshold revision was laid out on that base by the same `make
-  signoff` and recorded from commit `98c0f25` (a second run of the same
-  command, the first having been stopped). Its release run started at
+- The band threshold revision was laid out on that base by `make
+  eco-signoff` at commit `95d4775`, run beside the base's sign-off, and
+  recorded from commit `98c0f25` (a second run of the same sign-off
+  command, the first having been stopped before its DRC ended). Its release run started at
   commit `dbd1c93` with the `runs/signoff.csv` that the recorded run had
   just written, committed unchanged in `96d1bea`.
 
@@ -39,9 +40,10 @@ Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
 `make eco-signoff` (run record `runs/closing_rev5.rst`). The base is variant
 `final`, with its figures from its recorded sign-off. The band
 threshold revision is variant `eco` with `eco/rtl.patch`, with its figures
-from its recorded sign-off, the flow's report and the project's checks. Setup and hold are at
-sign-off's slow, typical and fast corners with extracted parasitics, 5% OCV,
-3% setup uncertainty and 50 ps hold uncertainty.
+from its recorded sign-off, the flow's report and the project's checks.
+Setup and hold are at sign-off's slow, typical and fast corners with
+extracted parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold
+uncertainty.
 
 | target | required | base | band threshold revision | status |
 |---|---|---|---|---|

@@ -93,13 +93,19 @@ early:
 
 # Full sign-off of both revisions with the project's own layout checks, then
 # the hand-off views
-signoff: base-signoff
-	$(MAKE) --no-print-directory eco-signoff
+# Once the base is finished, its recorded sign-off and the revision's layout
+# and sign-off run side by side, with SIGNOFF_THREADS for the base's sign-off
+# and ECO_THREADS for the revision, 14 of 15 cores at the defaults.
+SIGNOFF_THREADS ?= 8
+ECO_THREADS ?= 6
+signoff: finish
+	$(MAKE) --no-print-directory -j2 base-signoff eco-signoff \
+		SIGNOFF_THREADS=$(SIGNOFF_THREADS) THREADS=$(ECO_THREADS)
 	$(MAKE) --no-print-directory views
 
 .PHONY: base-signoff
 base-signoff: finish
-	signoff run signoff/anguilla_occ.toml -j $(THREADS) --out $(BUILD)/signoff/full --record
+	signoff run signoff/anguilla_occ.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 
@@ -180,9 +186,10 @@ DB ?= $(firstword $(shell ls -t $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/result
 SPEF ?= $(wildcard $(basename $(DB)).spef)
 CHECK_SPARES ?= 1
 
+SCAN_FLUSH_BUILD ?= $(BUILD)/scan_flush
 scan-flush:
 	@test -n "$(DB)" || { echo "scan-flush: no database, run make place or give DB=path"; exit 1; }
-	scripts/scan_flush.sh $(DB)
+	SCAN_FLUSH_BUILD=$(SCAN_FLUSH_BUILD) scripts/scan_flush.sh $(DB)
 
 check-layout:
 	@test -n "$(DB)" || { echo "check-layout: no database, run make place or give DB=path"; exit 1; }

@@ -55,10 +55,12 @@ Utilization
 The utilization is the area of the standard cells and the SRAM macros over the
 core area. Fillers and decaps are left out, and the clock tree, repair buffers,
 tie cells and antenna diodes are counted, so the figure can be compared from
-placement to the finished database. The specification's target is 52%. The
-check passes from 45% to 55%. Above 55% the core is fuller than the target
-allows. Below 45% the core is more than 15% larger than the cells need, and
-its size is redone from the synthesis as described in :doc:`floorplan`.
+placement to the finished database. The specification's target is 52%, and
+the check passes from 45% to 52.0%. Above 52.0% the core is fuller than the
+target allows. Below 45% the core is more than 15% larger than the cells need,
+and its size is redone from the synthesis as described in :doc:`floorplan`.
+The upper bound was 55% up to release 1.0, whose base reads 54.2% and now
+fails the check (``runs/area_recovery.rst``).
 
 Note that a placed database has no clock tree yet and reads a few points lower
 than the same design after the tree. ``scripts/check_floorplan.tcl`` adds an

@@ -51,7 +51,8 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl 
 eco-signoff: eco-layout
 	signoff run signoff/anguilla_occ_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-eco \
-		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHECK_SPARES=0
+		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHECK_SPARES=0 \
+		SCAN_FLUSH_BUILD=$(BUILD)/scan_flush-eco
 	$(MAKE) --no-print-directory eco-xcheck
 
 # Four-state check of the patched RTL

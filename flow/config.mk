@@ -70,18 +70,37 @@ export POST_GLOBAL_PLACE_TCL = $(OCC_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(OCC_FLOW)/place_repair.tcl
 
 # Clock tree
-# The fanout limit of 8 binds clock nets too. Leaves of 6 sinks keep room
-# on the config and fetch leaves for the band threshold revision.
-export CTS_CLUSTER_SIZE = 6
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The fanout limit of 8 binds clock nets too. Leaves of 6 sinks within 60 um
+# keep room on the config and fetch leaves for the band threshold revision.
+# Left to choose, the builder made every tree buffer a buf_16 and buffered
+# every 100 um, 17 levels from the port on the worst path: 1,960 buf_16 for
+# leaves that carry about 37 fF. A buf_4 drives such a leaf at about 45 ps at
+# typical against the 150 ps limit, and a buf_8 drives 250 um of trunk wire
+# and its branches at about 60 ps, so leaves take buf_4 and the trunk buf_8
+# with a buffer every 250 um: 9 levels and 34,490 um2 of tree against 15
+# levels and 91,560 um2 (runs/area_recovery.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 6 -sink_clustering_max_diameter 60 \
+	-distance_between_buffers 250 \
+	-root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
+# A tree buffer is sized up while a clock pin it drives slews more than this
+# at the slow corner on the placement estimate (flow/cts.tcl).
+export CTS_CLOCK_SLEW = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(OCC_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(OCC_FLOW)/cts.tcl
-# The hold margin covers part of sign-off's corner extraction, which scales
-# the nominal capacitance by 0.88 at the fast corner. At 0.1 ns the repair at
-# global route added 700 buffers and the incremental route overflowed.
-export HOLD_SLACK_MARGIN = 0.05
+# Hold margin of the tree and global route repairs, on top of the SDC's 50 ps
+# hold uncertainty. With each corner timed on sign-off's wire scaling the
+# global route estimate met sign-off's fast-corner hold slack to 5 ps
+# (runs/timing_gap.rst), and the routed database is repaired again on its
+# extraction with ECO_HOLD_MARGIN, so 20 ps covers the estimate. At 0.05 the
+# repair at global route added about 960 hold buffers.
+export HOLD_SLACK_MARGIN = 0.02
+# Hold margin of the repair on the extracted routed database. The new hold
+# buffers' nets are timed without wires until the reroute, and an SRAM address
+# pin came out 1.6 ps short after the reroute with 0.05 ns.
+export ECO_HOLD_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing

@@ -84,6 +84,66 @@ set ::clock_tree_built 1
 source $::env(OCC_SDC)
 estimate_parasitics -placement
 
+# Size up the tree buffers whose clock pins slew too much
+# The tree is built from buf_4 leaves and a buf_8 trunk (CTS_ARGS), which
+# keeps nearly every clock pin far below sign-off's 150 ps at typical. A leaf
+# that took an SRAM, or whose sinks lie far apart, can come close to it, so a
+# tree buffer is sized up while a pin it drives slews more than CTS_CLOCK_SLEW
+# at the slow corner on the placement estimate. Routed wires can still grow
+# a leaf's load several times over (the first release's worst leaf went from
+# 53 to 193 fF), and the routed-database stage sizes up every driver whose
+# clock pins pass 190 ps at the slow corner on the extraction.
+set clock_slew_limit $::env(CTS_CLOCK_SLEW)
+proc tree_next_size {master} {
+    if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+        return ""
+    }
+    foreach bigger {2 4 8 16} {
+        if {$bigger > $size} {
+            return sg13g2_buf_$bigger
+        }
+    }
+    return ""
+}
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set tree_resized 0
+for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [iterm_pin $iterm] slew_max]
+                if {$slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        set bigger [tree_next_size [[$inst getMaster] getName]]
+        if {$worst > $clock_slew_limit && $bigger ne ""} {
+            puts [format "cts: %s %s -> %s, clock pin slew %.0f ps" [$inst getName] \
+                [[$inst getMaster] getName] $bigger [expr {$worst * 1000}]]
+            replace_cell [$inst getName] $bigger
+            incr resized
+        }
+    }
+    incr tree_resized $resized
+    if {$resized == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $tree_resized tree buffers sized up for clock slew over [expr {$clock_slew_limit * 1000}] ps"
+
 # Repair setup and hold on the real clock arrivals
 # The full move list is used here, not the flow's sizing-only sequence.
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -291,9 +291,9 @@ repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 
 # Repair hold on the extracted fast corner
 # A hold buffer splits a routed net, and both halves are rerouted below with
-# the other touched nets. The margin is twice the flow's, since an SRAM
-# address pin came out 1.6 ps short after the reroute with 0.05 ns.
-repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+# the other touched nets. The margin is ECO_HOLD_MARGIN (0.1 ns), since an
+# SRAM address pin came out 1.6 ps short after the reroute with 0.05 ns.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize
 # On a revision every cell that is where it was, with the same master, is

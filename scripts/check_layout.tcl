@@ -105,10 +105,10 @@ proc clock_source {iterm} {
 
 # Utilization
 # Fillers and decaps are left out, so the figure holds from placement to the
-# finished database.
+# finished database. The upper bound is the specification's 52% target.
 section utilization {
     set low [setting CHECK_UTIL_MIN 45.0]
-    set high [setting CHECK_UTIL_MAX 55.0]
+    set high [setting CHECK_UTIL_MAX 52.0]
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {

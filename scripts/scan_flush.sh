@@ -63,7 +63,9 @@ for file in "$liberty" "${sram_models[@]}" "${lefs[@]}"; do
   [ -f "$file" ] || fail "missing kit file $file"
 done
 
-build=build/scan_flush
+# SCAN_FLUSH_BUILD names another scratch folder, so that two revisions can be
+# checked at once
+build=${SCAN_FLUSH_BUILD:-build/scan_flush}
 [ "$mutation" = none ] || build=$build-$mutation
 rm -rf "$build"
 mkdir -p "$build" || fail "cannot create $build"

@@ -14,7 +14,7 @@ LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/anguilla_occ/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route eco-stage finish ci-place check-floorplan early signoff views report picture clean-flow
+.PHONY: all synth floorplan place cts grt route eco-stage finish ci-place check-floorplan early signoff views report buffer-slack picture clean-flow
 
 all: finish
 
@@ -145,6 +145,12 @@ report:
 	REPORT_ODB=$(RESULTS)/$(STAGE).odb REPORT_SPEF=$(RESULTS)/$(STAGE).spef \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 		RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# Repair buffers by the setup slack through them (flow/buffer_slack.tcl)
+buffer-slack:
+	REPORT_ODB=$(RESULTS)/$(STAGE).odb REPORT_SPEF=$(RESULTS)/$(STAGE).spef \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/buffer_slack.tcl \
+		RUN_LOG_NAME_STEM=buffer_slack_$(STAGE)
 
 # Layout picture of a stage's database
 WIDTH ?= 1000

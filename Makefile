@@ -105,6 +105,7 @@ signoff: finish
 
 .PHONY: base-signoff
 base-signoff: finish
+	$(MAKE) --no-print-directory check-tree DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 	signoff run signoff/anguilla_occ.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
@@ -186,7 +187,7 @@ bench:
 # Layout checks outside sign-off
 # DB defaults to the base revision's newer of its routed and placed databases.
 
-.PHONY: scan-flush check-layout check-pins check-pins-test
+.PHONY: scan-flush check-tree check-layout check-pins check-pins-test
 
 DB ?= $(firstword $(shell ls -t $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base/3_place.odb 2>/dev/null))
 SPEF ?= $(wildcard $(basename $(DB)).spef)
@@ -196,6 +197,13 @@ SCAN_FLUSH_BUILD ?= $(BUILD)/scan_flush
 scan-flush:
 	@test -n "$(DB)" || { echo "scan-flush: no database, run make place or give DB=path"; exit 1; }
 	SCAN_FLUSH_BUILD=$(SCAN_FLUSH_BUILD) scripts/scan_flush.sh $(DB)
+
+# Clock pins of a finished database against the 150 ps limit at typical
+# (scripts/clock_tree.tcl), before its sign-off starts
+check-tree:
+	@test -n "$(DB)" || { echo "check-tree: no database, give DB=path"; exit 1; }
+	CHECK_ODB=$(DB) CHECK_SPEF=$(SPEF) TREE_SLEW_LIMIT=150 PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		openroad -no_init -no_splash -exit $(CURDIR)/scripts/clock_tree.tcl
 
 check-layout:
 	@test -n "$(DB)" || { echo "check-layout: no database, run make place or give DB=path"; exit 1; }

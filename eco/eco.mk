@@ -49,6 +49,7 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl 
 
 # Sign-off of the revision, with the project's own layout checks
 eco-signoff: eco-layout
+	$(MAKE) --no-print-directory check-tree DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef
 	signoff run signoff/anguilla_occ_eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco --record
 	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-eco \
 		DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHECK_SPARES=0 \

@@ -128,6 +128,15 @@ if {!$::eco_revision} {
             $iterm connect [lindex $best 1]
             incr moved_sinks
             puts [format "eco: %s moved from %s to %s, %.1f um away" [$inst getName] [$net getName] [[lindex $best 1] getName] [to_um $best_distance]]
+            # The leaf gets the sink's wire on top of its cluster, which the
+            # extraction read here does not hold yet, so a leaf smaller than a
+            # buf_8 is sized up to one. A buf_4 leaf that took a sink 219 um
+            # away reached 180 ps at typical once rerouted.
+            set leaf_buffer [lindex $best 0]
+            if {[[$leaf_buffer getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                puts "eco: leaf [$leaf_buffer getName] sized up from [[$leaf_buffer getMaster] getName] to sg13g2_buf_8"
+                replace_cell [$leaf_buffer getName] sg13g2_buf_8
+            }
         }
     }
     puts "eco: $moved_sinks far register sinks moved onto leaves"

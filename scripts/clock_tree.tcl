@@ -5,7 +5,9 @@
 # wire load and the worst sink slew, timed at the typical corner. A leaf is a
 # tree cell that drives a register clock pin. Wires are estimated from the
 # placement, or taken from a SPEF when one is given.
-# Usage: CHECK_ODB=path [CHECK_SPEF=path] [TREE_LEAVES=file]
+# With TREE_SLEW_LIMIT (ps) set, it ends with CLOCK TREE PASS or FAIL by the
+# worst sink slew against that limit, and exits with 1 on FAIL.
+# Usage: CHECK_ODB=path [CHECK_SPEF=path] [TREE_LEAVES=file] [TREE_SLEW_LIMIT=ps]
 #        openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 
 foreach name {CHECK_ODB PLATFORM_DIR} {
@@ -231,4 +233,29 @@ if {[info exists ::env(TREE_LEAVES)] && $::env(TREE_LEAVES) ne ""} {
     }
     close $out
     puts "clock_tree: leaves written to $::env(TREE_LEAVES)"
+}
+
+if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
+    set limit $::env(TREE_SLEW_LIMIT)
+    set worst_leaf {}
+    set worst 0.0
+    foreach leaf $leaves {
+        set slew [expr {[lindex $leaf 8] * 1000.0}]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_leaf [lindex $leaf 2]
+        }
+    }
+    set over 0
+    foreach leaf $leaves {
+        if {[lindex $leaf 8] * 1000.0 > $limit} {
+            incr over
+        }
+    }
+    puts [format "clock_tree: worst sink slew %.1f ps on leaf %s, limit %.1f ps, %d leaves over" $worst $worst_leaf $limit $over]
+    if {$over > 0} {
+        puts "CLOCK TREE FAIL"
+        exit 1
+    }
+    puts "CLOCK TREE PASS"
 }

@@ -37,16 +37,28 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# The routed base is repaired on its extracted wires and finished as a
-# variant of its own, which sign-off reads.
+# The routed base is repaired on its extracted wires in two rounds, each a
+# variant of its own, and sign-off reads the second. The first moves far clock
+# sinks, buffers far gated registers, sizes drivers over the slew and
+# capacitance limits and repairs setup and hold. The new clock buffers' nets
+# have no extraction until its reroute, so it under-reads their delay: on the
+# first layout of the buf_4 tree a scan input behind one of them came out
+# 0.07 ns short of hold at the fast corner. The second round reads the first
+# one's extraction and repairs setup and hold alone (ECO_REPAIR = timing, as
+# on the band threshold revision).
 FINAL ?= final
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FINAL)
+FIRST = final_first
+FIRST_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FIRST)
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_reroute.tcl flow/rc.tcl flow/setup.tcl scripts/spef_opens.py
 finish: route
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 
-$(FINAL_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
-	$(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(VARIANT) ECO_EDITS=
+$(FIRST_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
+	$(MAKE) --no-print-directory eco-stage VARIANT=$(FIRST) ECO_FROM=$(VARIANT) ECO_EDITS=
+
+$(FINAL_RESULTS)/6_final.gds: $(FIRST_RESULTS)/6_final.gds $(ECO_SCRIPTS)
+	ECO_REPAIR=timing $(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(FIRST) ECO_EDITS=
 
 # Routed-database ECO: parasitics, edits and repair, reroute, fill and GDS
 ECO_EDITS ?=

@@ -1,7 +1,8 @@
 # Clock tree by level, with each leaf's load, wire and slew
 
 # Walks each clock port's tree on a database, counts its cells by master and
-# level (level 1 drives from the port), and gives each leaf's sinks, pin and
+# level (level 1 drives from the port; dummy loads and antenna diodes on
+# clock nets are marked), and gives each leaf's sinks, pin and
 # wire load and the worst sink slew, timed at the typical corner. A leaf is a
 # tree cell that drives a register clock pin. Wires are estimated from the
 # placement, or taken from a SPEF when one is given.
@@ -117,8 +118,10 @@ foreach port $ports {
                 if {[is_sink $inst]} { continue }
                 set out [output_iterm $inst]
                 if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-                    # dummy load
-                    dict incr by_level "$port $level [[$inst getMaster] getName]_(dummy)"
+                    # an antenna diode or a dummy load
+                    set master [[$inst getMaster] getName]
+                    set kind [expr {[string match *antenna* $master] ? "antenna" : "dummy"}]
+                    dict incr by_level "$port $level ${master}_($kind)"
                     continue
                 }
                 if {[dict exists $visited [$inst getName]]} { continue }
@@ -162,7 +165,7 @@ puts [format "%-9s %5s %-22s %6s %10s" clock level master cells area_um2]
 set totals [dict create]
 foreach key [lsort -dictionary [dict keys $by_level]] {
     lassign $key port level master
-    set m [[ord::get_db] findMaster [string map {_(dummy) {}} $master]]
+    set m [[ord::get_db] findMaster [string map {_(dummy) {} _(antenna) {}} $master]]
     set area [expr {double([$m getWidth]) * [$m getHeight] / $dbu / $dbu}]
     set count [dict get $by_level $key]
     puts [format "%-9s %5d %-22s %6d %10.0f" $port $level $master $count [expr {$count * $area}]]

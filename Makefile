@@ -43,9 +43,11 @@ route: grt
 # capacitance limits and repairs setup and hold. The new clock buffers' nets
 # have no extraction until its reroute, so it under-reads their delay: on the
 # first layout of the buf_4 tree a scan input behind one of them came out
-# 0.07 ns short of hold at the fast corner. The second round reads the first
-# one's extraction and repairs setup and hold alone (ECO_REPAIR = timing, as
-# on the band threshold revision).
+# 0.07 ns short of hold at the fast corner, and its reroute took one flop's
+# output over its capacitance limit. The second round reads the first one's
+# extraction, sizes up the drivers over the slew and capacitance limits
+# (ECO_RESIZE = 1) and repairs setup and hold (ECO_REPAIR = timing, as on the
+# band threshold revision).
 FINAL ?= final
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/$(FINAL)
 FIRST = final_first
@@ -58,7 +60,7 @@ $(FIRST_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco-stage VARIANT=$(FIRST) ECO_FROM=$(VARIANT) ECO_EDITS=
 
 $(FINAL_RESULTS)/6_final.gds: $(FIRST_RESULTS)/6_final.gds $(ECO_SCRIPTS)
-	ECO_REPAIR=timing $(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(FIRST) ECO_EDITS=
+	ECO_REPAIR=timing ECO_RESIZE=1 $(MAKE) --no-print-directory eco-stage VARIANT=$(FINAL) ECO_FROM=$(FIRST) ECO_EDITS=
 
 # Routed-database ECO: parasitics, edits and repair, reroute, fill and GDS
 ECO_EDITS ?=

@@ -73,15 +73,16 @@ export POST_DETAIL_PLACE_TCL = $(OCC_FLOW)/place_repair.tcl
 # The fanout limit of 8 binds clock nets too. Leaves of 6 sinks within 60 um
 # keep room on the config and fetch leaves for the band threshold revision.
 # Left to choose, the builder made every tree buffer a buf_16 and buffered
-# every 100 um, 17 levels from the port on the worst path: 1,960 buf_16 for
-# leaves that carry about 37 fF. A buf_4 drives such a leaf at about 45 ps at
-# typical against the 150 ps limit, and a buf_8 drives 250 um of trunk wire
-# and its branches at about 60 ps, so leaves take buf_4 and the trunk buf_8
-# with a buffer every 250 um: 9 levels and 34,490 um2 of tree against 15
-# levels and 91,560 um2 (runs/area_recovery.rst).
+# every 100 um, 15 levels deep: 1,953 buf_16 for leaves that carry about
+# 37 fF. A buf_4 drives such a leaf at about 45 ps at typical against the
+# 150 ps limit, so leaves take buf_4 and the trunk buf_8. With a buffer every
+# 250 um the tree had 9 levels and 34,809 um2, but the builder then left the
+# branch points of three gated lane trees unbuffered and drove 16 and 32
+# leaves from their roots, over the fanout limit; at 150 um every tree cell
+# drives at most 8, in 14 levels and 42,219 um2 (runs/area_recovery.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-	-distance_between_buffers 250 \
+	-distance_between_buffers 150 \
 	-root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4
 # A tree buffer is sized up while a clock pin it drives slews more than this

@@ -169,8 +169,16 @@ if {!$::eco_revision} {
             -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
         puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
     }
+}
 
-    # Size up the drivers of pins over the slew or capacitance limits
+# Size up the drivers of pins over the slew or capacitance limits
+# This runs in the base's first round and again in its second round
+# (ECO_RESIZE = 1), on the first round's extraction: the first round's reroute
+# of 1,625 nets took one scan-chained flop's output from 115 to 290 fF of wire,
+# 332 fF at the slow corner against its 300 fF limit, after the first round had
+# sized on the base's extraction. A revision leaves the base's drivers alone.
+set ::eco_resize [expr {!$::eco_revision || [env_var_equals ECO_RESIZE 1]}]
+if {$::eco_resize} {
     # Sign-off reads the slow corner's wires with 12% more capacitance than the
     # global-route estimate that the last repair saw, which left long nets from
     # single-strength drivers over the limits. repair_design on the extracted
@@ -254,7 +262,9 @@ if {!$::eco_revision} {
             break
         }
     }
+}
 
+if {!$::eco_revision} {
     # Buffer the nets whose drivers have no stronger size
     # The buffer stands a sixth of the way from the driver to the loads' centre,
     # so that the weak driver sees a short wire and the buffer drives the rest.

@@ -7,7 +7,8 @@
 # tree cell that drives a register clock pin. Wires are estimated from the
 # placement, or taken from a SPEF when one is given.
 # With TREE_SLEW_LIMIT (ps) set, it ends with CLOCK TREE PASS or FAIL by the
-# worst sink slew against that limit, and exits with 1 on FAIL.
+# worst sink slew against that limit and by the fanout of every tree cell
+# (antenna diodes left out) against the limit of 8, and exits with 1 on FAIL.
 # Usage: CHECK_ODB=path [CHECK_SPEF=path] [TREE_LEAVES=file] [TREE_SLEW_LIMIT=ps]
 #        openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 
@@ -103,6 +104,8 @@ proc net_loads {out_pin} {
 }
 
 set by_level [dict create]
+set ::max_tree_fanout 0
+set ::fanout_over {}
 set leaves {}
 set depth 0
 set visited [dict create]
@@ -130,6 +133,19 @@ foreach port $ports {
                 dict incr by_level "$port $level $master"
                 if {$level > $depth} { set depth $level }
                 set onet [$out getNet]
+                # Fanout without antenna diodes, against the limit of 8
+                set fanout 0
+                foreach load [$onet getITerms] {
+                    if {[$load isInputSignal] && ![string match *antenna* [[[$load getInst] getMaster] getName]]} {
+                        incr fanout
+                    }
+                }
+                if {$fanout > $::max_tree_fanout} {
+                    set ::max_tree_fanout $fanout
+                }
+                if {$fanout > 8} {
+                    lappend ::fanout_over "[$inst getName] $fanout"
+                }
                 set sinks {}
                 set pin_cap 0.0
                 foreach load [$onet getITerms] {
@@ -184,6 +200,10 @@ foreach key [lsort [dict keys $totals "* count"]] {
     set area [expr {$area + $a}]
 }
 puts [format "clock_tree: %d tree cells, %.0f um2, %d levels at most" $cells $area $depth]
+puts "clock_tree: largest fanout of a tree cell $::max_tree_fanout, [llength $::fanout_over] over 8"
+foreach item $::fanout_over {
+    puts "clock_tree: fanout over 8: $item"
+}
 
 # Leaves: count, sinks, loads and slews
 set n [llength $leaves]
@@ -256,7 +276,8 @@ if {[info exists ::env(TREE_SLEW_LIMIT)] && $::env(TREE_SLEW_LIMIT) ne ""} {
         }
     }
     puts [format "clock_tree: worst sink slew %.1f ps on leaf %s, limit %.1f ps, %d leaves over" $worst $worst_leaf $limit $over]
-    if {$over > 0} {
+    puts "clock_tree: [llength $::fanout_over] tree cells over the fanout limit of 8"
+    if {$over > 0 || [llength $::fanout_over] > 0} {
         puts "CLOCK TREE FAIL"
         exit 1
     }

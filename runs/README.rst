@@ -118,6 +118,17 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - 0 in the main rules; 13 density rules fail (no fill)
      - as in :doc:`closing_rev5`
      - density left open: Activ at 29.84% can't reach 35% outside the cells; the chip's fill has to meet it
+   * - :doc:`area_recovery`
+     - ``3fe3c39``
+     - ``9b2efca``, ``7713eee``, ``3e7b29e`` (base from an empty ``build/`` to routing at ``9b2efca``), ``d5d7576`` (running)
+     - tree attempts on 1.0's placement; base GDS at ``3e7b29e``, its sign-off's timing sessions
+     - ``3e7b29e`` base +0.019 ns (sign-off session)
+     - 0 ns
+     - +0.096 ns at fast (sign-off session)
+     - 0 at global route
+     - not ended at this record
+     - ``3e7b29e`` base 788,838 um2 (51.5%); revision not laid out
+     - buf_4 leaves and buf_8 trunk, buffered every 150 um; hold margin 0.02 ns; two routed-database rounds on the base; check-tree before sign-off
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

@@ -11,15 +11,52 @@ at 133 MHz, with eight SRAM macros, full scan and clock gating. A second
 revision adds the band threshold of requirement 8 as a functional ECO on the
 routed base.
 
-![Signed-off base layout, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/closing_rev5_small.png)
+![First base of release 1.1, at 3e7b29e, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/area_recovery_small.png)
 
 ## Status
 
-**Release 1.0**, tagged `v1.0`. Both revisions are **signed off**. Each has
-a sign-off with `--record` that ended SIGNOFF PASS, DRC with the kit's
-extra rules included, and a release sign-off (`make release`) that also
-ended SIGNOFF PASS; the project's scan flush, layout, pin, four-state and
-revision checks pass on the same databases.
+**Release 1.1 is in progress and not signed off.** It brings the
+standard-cell area down to the specification's 52% utilization without
+changing RTL revision 5, the band threshold patch, the outline, the pins,
+the SRAM places, the grid, the modes or the constraints; only the flow's
+choices of tree, cells and repair changed (run record
+`runs/area_recovery.rst`):
+
+- `9b2efca`: a clock tree of buf_4 leaves and a buf_8 trunk with a buffer
+  every 250 um, sized up where a clock pin slews too much, in place of 1.0's
+  buf_16 tree; a hold margin of 0.02 ns at the tree and global route, from
+  the measured gap of the fast corner; the layout check bounds utilization at
+  52.0%; `make signoff` runs the base's recorded sign-off beside the
+  revision's layout and sign-off.
+- `7713eee`: the routed-database stage sizes a leaf that takes a far clock
+  sink up to buf_8, and `make check-tree` holds every clock pin to 150 ps at
+  typical before a sign-off starts.
+- `3e7b29e`: the base's routed-database stage runs a second round that
+  repairs setup and hold on the first round's extraction.
+- `d5d7576`: the tree is buffered every 150 um, so that no tree cell drives
+  more than 8; the second round also sizes up drivers over the slew and
+  capacitance limits; `make check-tree` also holds tree cells to the fanout
+  limit.
+
+The base laid out at `3e7b29e` held 788,838 um2 of placed cells, 51.5% of
+the core with the SRAMs (1.0: 859,719 um2, 54.2%); the tree fell from
+90,818 to 34,553 um2 and the hold buffers from 21,718 to 6,973 um2. Its
+sign-off's timing sessions gave setup +0.019 ns at slow, hold +0.096 ns at
+fast and 130.3 ps of clock slew at typical, but one flop output at 332.6 fF
+against 300 fF and three gated tree roots driving 16 and 32 leaves against
+the fanout limit of 8, so it cannot pass. `d5d7576` fixes both causes; its
+base is estimated near 51.8%. A `make signoff` of `d5d7576` from an empty
+`build/` was running when this was written, so release 1.1 has no layout
+that passes sign-off yet, and `make release` has not been run for it.
+
+**Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
+made; a tag is not carried by every clone, so releases are named here by
+commit.) Both revisions of 1.0 are **signed off**. Each has a sign-off with
+`--record` that ended SIGNOFF PASS, DRC with the kit's extra rules included,
+and a release sign-off (`make release`) that also ended SIGNOFF PASS; the
+project's scan flush, layout, pin, four-state and revision checks passed on
+the same databases, the layout check with its window of 45% to 55% at the
+time. Release 1.0 is rebuilt by `make signoff` in a checkout of `b18347e`.
 
 - The base was rebuilt from an empty `build/` by `make signoff` at commit
   `95d4775` and recorded there. Its release run is at commit `6f376e6`.
@@ -34,6 +71,9 @@ The kit's density rules, which sign-off's configuration leaves out, fail on
 both revisions for want of fill and are left to the chip (see Open below).
 
 ## Targets and results
+
+The table gives release 1.0. Release 1.1's first base, which does not pass,
+is in the table after it.
 
 Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
 `build/` at commit `95d4775` by `make signoff` (then the base alone) and
@@ -71,21 +111,53 @@ uncertainty.
 | ECO disturbance | cells added plus moved at most 400 | not applicable | 26 (`eco_cells_touched`: 14 added, 12 moved); `scripts/check_eco.tcl`, which counts each renamed spare as added, finds 19 and 12, a difference not traced cell by cell | met |
 | power | reported | 68.3 mW on the workload | 66.9 mW on the workload at threshold 4 | reported |
 
+Release 1.1's first full base, at `3e7b29e` (variant `final`), which does
+not pass sign-off and was superseded by `d5d7576`: the figures come from the
+timing sessions of its sign-off run (read before its verdict), the flow's
+report (`make report STAGE=6_final VARIANT=final`), `scripts/cell_classes.tcl`,
+`make check-tree` and `make check-layout` on the finished database.
+
+| target | required | 1.0 base (sign-off) | 1.1 base at `3e7b29e` | status |
+|---|---|---|---|---|
+| utilization | 52% | 54.2% | 51.5% (cells 788,838 um2); `make check-layout` passes at its new bound of 52.0% | met on that layout |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.019 ns at slow | met on that layout |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.292 ns at slow (flow report) | met on that layout |
+| hold | slack at least 0 | +0.018 ns at fast | +0.096 ns at fast | met on that layout |
+| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.254 ns, +2.014 ns (flow report) | met on that layout |
+| clock slew | at most 150 ps at typical | 148.7 ps | 130.3 ps | met on that layout |
+| capacitance | within Liberty's | worst 293.3 fF of 300 | 332.6 fF of 300 at `u_win_align.selected_row[72]/Q` | missed; fixed in `d5d7576` |
+| fanout | at most 8 | met | 32 on three gated tree roots | missed; fixed in `d5d7576` |
+| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 1,889 buffers, 34,553 um2, 10 levels | |
+| power | reported | 68.3 mW, of which the clock network 33.6 mW | not read | |
+
 ## What is closed and what is open
 
-Closed on the base: function, bench, model, coverage, mutants, gate-level
-simulation, equivalence, LVS, DRC in the rules that sign-off runs (density
-open, below), crossings, constraints, setup and hold at every corner in both
-modes, slew, capacitance and fanout, clock slew, the fetch loop, placement,
-macros, the grid and IR drop, routing, antennas and parasitics, with the scan
-flush, the layout and pin checks and the four-state check on the same
-database.
+Closed in release 1.0, on the base: function, bench, model, coverage,
+mutants, gate-level simulation, equivalence, LVS, DRC in the rules that
+sign-off runs (density open, below), crossings, constraints, setup and hold
+at every corner in both modes, slew, capacitance and fanout, clock slew, the
+fetch loop, placement, macros, the grid and IR drop, routing, antennas and
+parasitics, with the scan flush, the layout and pin checks and the
+four-state check on the same database.
 
 Open:
 
-- **Utilization** is 54.2% against the plan's 52%, since revision 5 added
-  1,068 flops in the outline that the limits hold. The layout check's window
-  (45% to 55%) passes.
+- **Release 1.1 sign-off**: no 1.1 layout passes sign-off yet. The
+  `3e7b29e` base misses the capacitance and fanout limits; the layout of
+  `d5d7576` from an empty `build/`, its recorded sign-offs of both revisions,
+  the project's checks on them and `make release` had not ended.
+- **Utilization** is 54.2% in release 1.0 against the 52% target, since
+  revision 5 added 1,068 flops in the outline that the limits hold; its base
+  now fails the layout check's 52.0% bound. Release 1.1's base is at 51.5%.
+- **Setup margin** of the `3e7b29e` base is +0.019 ns (1.0: +0.116 ns),
+  on the path from `u_band_sizer.b_column` to
+  `u_fetch_ctrl.tags[16].match_loaded`, where an `sg13g2_nor4_2` drives
+  84 fF at 1.15 ns of slew before a buffer beside the register. The tree
+  moved that pair's clock arrivals 0.160 ns apart; the path itself was not
+  edited.
+- 4,869 buffers from timing-driven placement (40,617 um2) sit on paths with
+  at least 1 ns of setup slack on the `3e7b29e` base and were kept
+  (`runs/area_recovery.rst`).
 - **DRC density**: the sign-off configurations leave the kit's density
   rules out (the command's `[decks] density`, off for a block by default).
   `make density` runs them apart on either revision, and both fail 13 of
@@ -117,8 +189,10 @@ Open:
 |---|---|
 | `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
-| `make finish` | the routed-database ECO stage on the base route (sizing, hold, clock sinks, open nets), fill and GDS, in variant `final` |
-| `make signoff` | every result from the committed files: the whole flow, the base's full sign-off with `--record` and its scan flush, layout, pin and four-state checks (`make base-signoff`), then `make eco-signoff` and `make views` |
+| `make finish` | the routed-database stage on the base route in two rounds: clock sinks, slew and capacitance, setup and hold, open nets (variant `final_first`), then setup and hold again on its extraction (variant `final`), each with fill and GDS |
+| `make signoff` | every result from the committed files: the whole flow, then side by side the base's full sign-off with `--record` and its clock, scan flush, layout, pin and four-state checks (`make base-signoff`) and the revision's layout, sign-off and checks (`make eco-signoff`), then `make views` |
+| `make check-tree DB=... SPEF=...` | the clock tree of a finished database by level and master, each leaf's load and slew at typical, and every clock pin against 150 ps (`scripts/clock_tree.tcl`) |
+| `make buffer-slack STAGE=6_final VARIANT=final` | the repair buffers of a database binned by the setup slack through them (`flow/buffer_slack.tcl`) |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
 | `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base from the spare cells, and its sign-off with `--record` and its checks against the base |
 | `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
@@ -127,10 +201,22 @@ Open:
 | `make report STAGE=6_final VARIANT=final` | a timing report of a stage's database on sign-off's corner parasitics, with the fetch loop's slack |
 | `make picture STAGE=3_place` | a picture of a stage's database in `build/pictures` |
 
-`build/` can be a link to a folder elsewhere. A clean `make signoff` takes
-about twelve hours on 15 cores at `THREADS=8`: about two to the base's GDS,
-about four for each recorded sign-off, most of it the kit's latch-up rules on
-one core, and about one for the revision's layout.
+`build/` can be a link to a folder elsewhere. Measured wall times on this
+15-core machine (times differ between machines):
+
+- from an empty `build/` to the base's GDS, `THREADS=8`: 1 h 50 min at
+  `9b2efca` (placement 6 min, global route 7 min, detailed route with its
+  antenna pass 46 min, routed-database stage 42 min), and 20 min more for
+  the second round that `3e7b29e` added;
+- the base's recorded sign-off of release 1.0: 14,827 s of DRC, of which one
+  deck of the kit's extra rules took 13,877 s on one core;
+- the revision's layout of release 1.0: about 1 h 20 min (two
+  routed-database rounds).
+
+Once the base's GDS exists, `make signoff` runs the base's recorded
+sign-off (`SIGNOFF_THREADS`, default 8) beside the revision's layout and
+recorded sign-off (`ECO_THREADS`, default 6), then the views, so that the
+revision's parts overlap the base's sign-off on 14 of 15 cores.
 
 ## Documents
 

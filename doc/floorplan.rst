@@ -162,6 +162,68 @@ The cell area grew by a factor of 1.17 from global placement
 (733,546 um2) to the finished layout and 1.16 from the repaired placement, and
 ``scripts/check_floorplan.tcl`` uses 1.17 and 1.15 for its estimates.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 keeps the outline and brings the cells to the 52% target by
+changing the flow's tree and repair (``runs/area_recovery.rst``). Its first
+finished base (commit ``3e7b29e``, variant ``final``) holds the cells below
+beside release 1.0's; that base misses two sign-off limits and is followed by
+the layout of ``d5d7576``, whose account replaces it here once built.
+
+.. list-table:: Routed base, release 1.0 (``95d4775``) and 1.1 (``3e7b29e``)
+   :header-rows: 1
+
+   * - class
+     - 1.0 cells
+     - 1.0 area (um2)
+     - 1.1 cells
+     - 1.1 area (um2)
+   * - logic gates, inverters, scan flops, clock gates, spares
+     - 36,467
+     - 674,078
+     - 36,467
+     - 674,033
+   * - buffers from timing-driven placement
+     - 5,662
+     - 49,214
+     - 5,663
+     - 49,041
+   * - fanout, other repair and port buffers
+     - 1,804
+     - 15,077
+     - 1,812
+     - 15,169
+   * - hold buffers
+     - 1,330
+     - 21,718
+     - 427
+     - 6,973
+   * - clock tree buffers
+     - 2,175
+     - 90,818
+     - 1,889
+     - 34,553
+   * - tie cells and antenna diodes
+     - 1,263
+     - 8,812
+     - 1,310
+     - 9,068
+   * - all placed cells
+     - 48,701
+     - 859,719
+     - 47,568
+     - 788,838
+   * - utilization with the SRAMs
+     -
+     - 54.2%
+     -
+     - 51.5%
+
+The tree of buf_4 leaves and a buf_8 trunk takes 56,265 um2 less than 1.0's
+buf_16 tree, and the shallower tree needs 903 fewer hold buffers. The target
+allows 802,285 um2 of cells in this core.
+
 Bands
 -----
 

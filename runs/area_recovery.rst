@@ -751,3 +751,13 @@ pins over the slew and capacitance limits (0.27 pF, as in the first round)
 on the first round's extraction (``ECO_RESIZE = 1``). Run on the ``3e7b29e``
 base's first round (variant ``final_fix``), it resized 32 drivers in three
 passes and added 20 hold buffers.
+
+Layout from an empty build at ``d5d7576``
+-----------------------------------------
+
+``make signoff`` in a fresh clone of ``d5d7576`` with an empty ``build/``,
+started at 04:27. Its tree stage reproduced t2 exactly (787,279 um2). At
+global route: 789,868 um2 of placed cells, 2,198 clock tree buffers
+(41,584 um2), 252 hold buffers; 128 endpoints short of hold, repaired to
++0.020 ns with 94 buffers; setup repaired to 0.000 ns on the flow's
+estimate; no overflow (25.5% of the routing resources used).

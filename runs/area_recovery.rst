@@ -180,6 +180,19 @@ Logic gates and tie cells
 The 25,984 logic gates (246,907 um2) and 1,068 tie cells (7,751 um2) were
 not changed in 1.1, since the target was reached without them (below).
 
+Layout check bound
+------------------
+
+``scripts/check_layout.tcl`` now bounds utilization at the specification's
+52.0% (it allowed up to 55%). ``make check-layout`` on release 1.0's
+finished base (``95d4775`` build, variant ``final``) fails, and on the
+``3e7b29e`` base of 1.1 the same section passes::
+
+    FAIL  utilization 54.2 %, window 45.0 to 52.0 % (cells 859719 um2, macros 570676 um2, core 2640315 um2)
+    LAYOUT CHECK FAIL (1 failed)
+
+    PASS  utilization 51.5 %, window 45.0 to 52.0 % (cells 788838 um2, macros 570676 um2, core 2640315 um2)
+
 Attempts at the tree
 --------------------
 
@@ -750,7 +763,15 @@ The base's second routed-database round now also sizes up the drivers of
 pins over the slew and capacitance limits (0.27 pF, as in the first round)
 on the first round's extraction (``ECO_RESIZE = 1``). Run on the ``3e7b29e``
 base's first round (variant ``final_fix``), it resized 32 drivers in three
-passes and added 20 hold buffers.
+passes, among them ``selected_row[72]`` to ``sg13g2_sdfrbpq_2``, added 20
+hold buffers, rerouted 143 nets with no violations and needed three antenna
+rounds; that net came out at 257 fF of wire on its new extraction. The
+variant was stopped before fill and GDS.
+
+The ``3e7b29e`` base's sign-off was stopped at 05:06, to free the cores for
+CI, before its verdict. By then the kit's main DRC decks (front, back and
+wells) and three of the six extra decks had ended with no items; three extra
+decks and LVS had not ended.
 
 Layout from an empty build at ``d5d7576``
 -----------------------------------------

@@ -327,3 +327,26 @@ their own, reported 0 of 8 SRAMs on a register leaf, and a tree that hung two
 window SRAMs on leaves below ring entry clock gates reported 6 of 8. A placed
 database fails all three checks, and reports them ``NOT JUDGED`` with
 ``CHECK_PRE_TREE=1``.
+
+Clock tree before sign-off
+--------------------------
+
+``make check-tree DB=path SPEF=path`` runs ``scripts/clock_tree.tcl`` on a
+finished database. It walks each clock port's tree and prints its cells by
+level and master (dummy loads and antenna diodes on clock nets marked), each
+leaf's sinks, pin and wire load, worst sink slew and latest sink arrival at
+the typical corner (the kit's typical views, the SPEF at nominal), and the
+largest fanout of any tree cell with antenna diodes left out. With
+``TREE_SLEW_LIMIT=150``, which the target sets, it ends ``CLOCK TREE PASS``
+or ``CLOCK TREE FAIL`` and fails when a clock pin slews more than 150 ps or
+a tree cell drives more than 8. ``make base-signoff`` and ``make
+eco-signoff`` run it before the sign-off command, so that a tree that sign-off
+would reject stops the run before hours of DRC.
+
+These two limits are sign-off's own (clock slew at typical, fanout); the
+check stands in front of sign-off and does not replace it. Its slew reads
+0.9 ps above sign-off's on release 1.0's base (149.6 against 148.7 ps). As
+it stands it fails on the bases of release 1.1 at ``9b2efca`` (a buf_4 leaf
+at 180.5 ps) and ``3e7b29e`` (three gated tree roots driving 16 and 32
+leaves; the fanout part was added after that base was built), and passes on
+release 1.0's base and revision (``runs/area_recovery.rst``).

@@ -782,3 +782,16 @@ global route: 789,868 um2 of placed cells, 2,198 clock tree buffers
 (41,584 um2), 252 hold buffers; 128 endpoints short of hold, repaired to
 +0.020 ns with 94 buffers; setup repaired to 0.000 ns on the flow's
 estimate; no overflow (25.5% of the routing resources used).
+
+Its detailed route ended at 05:20 with no violations. The first
+routed-database round moved 8 register sinks onto leaves and sized their 8
+leaves up to buf_8, gave 6 groups of far gated registers a clock buffer,
+resized 86 drivers in three passes and buffered 51 nets. It found no nearer
+free leaf for ``u_fetch_ctrl.tags[9].tag_valid`` (195.7 um from its branch
+buffer; the fetch controller's leaves are kept for the revision), and
+reported ``clknet_7_65_0_core_clk_regs`` over its 190 ps clock limit at the
+slow corner with a buf_16 driver. It times that net on the extraction read
+before it moved ``selected_row[228]`` off it, so the figure may still hold
+that sink's old wire; this was not checked. It rerouted 1,356 nets with no violations
+and ran three antenna rounds. The second round, its check-tree and the
+sign-offs had not ended when this record was last written.

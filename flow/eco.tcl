@@ -172,11 +172,12 @@ if {!$::eco_revision} {
 }
 
 # Size up the drivers of pins over the slew or capacitance limits
-# This runs in the base's first round and again in its second round
-# (ECO_RESIZE = 1), on the first round's extraction: the first round's reroute
-# of 1,625 nets took one scan-chained flop's output from 115 to 290 fF of wire,
-# 332 fF at the slow corner against its 300 fF limit, after the first round had
-# sized on the base's extraction. A revision leaves the base's drivers alone.
+# This and the buffering below run in the base's first round and again in its
+# second round (ECO_RESIZE = 1), on the first round's extraction: the first
+# round's reroute of 1,625 nets took one scan-chained flop's output from 115 to
+# 290 fF of wire, 332 fF at the slow corner against its 300 fF limit, after
+# the first round had sized on the base's extraction. A revision leaves the
+# base's drivers alone.
 set ::eco_resize [expr {!$::eco_revision || [env_var_equals ECO_RESIZE 1]}]
 if {$::eco_resize} {
     # Sign-off reads the slow corner's wires with 12% more capacitance than the
@@ -264,7 +265,10 @@ if {$::eco_resize} {
     }
 }
 
-if {!$::eco_revision} {
+# The base's second round buffers too: after the first round's reroute an
+# sg13g2_nand3_1, which has no larger size, drove 181 fF over 466 um and
+# slewed 2.79 ns against its 2.51 ns limit at the slow corner.
+if {$::eco_resize} {
     # Buffer the nets whose drivers have no stronger size
     # The buffer stands a sixth of the way from the driver to the loads' centre,
     # so that the weak driver sees a short wire and the buffer drives the rest.

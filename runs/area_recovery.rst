@@ -793,5 +793,88 @@ reported ``clknet_7_65_0_core_clk_regs`` over its 190 ps clock limit at the
 slow corner with a buf_16 driver. It times that net on the extraction read
 before it moved ``selected_row[228]`` off it, so the figure may still hold
 that sink's old wire; this was not checked. It rerouted 1,356 nets with no violations
-and ran three antenna rounds. The second round, its check-tree and the
-sign-offs had not ended when this record was last written.
+and ran three antenna rounds, then rerouted one open net.
+
+The second round (06:16 to 06:55 with fill and GDS) resized 39 drivers on the
+first round's extraction, added 3 hold buffers for 10 endpoints short of the
+0.1 ns margin, rerouted 114 nets with no violations and ran three antenna
+rounds. ``make check-tree`` passed: worst clock pin 139.4 ps at typical,
+largest tree fanout 8. The base's recorded sign-off and the revision's layout
+started at 06:55.
+
+.. list-table:: Base at ``d5d7576``, finished (``final/6_final``)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - clock tree buffers
+     - 2,204
+     - 41,864
+   * - buffers from timing-driven placement
+     - 5,661
+     - 49,473
+   * - hold buffers
+     - 360
+     - 5,879
+   * - fanout, other repair and port buffers
+     - 1,797
+     - 15,266
+   * - antenna diodes
+     - 304
+     - 1,655
+   * - all placed cells
+     - 47,861
+     - 796,028
+
+That is 51.8% with the SRAMs, 6,257 um2 under the 52.0% bound. The tree
+holds 2,237 cells and 42,559 um2 in 14 levels (774 buf_4, 1,204 buf_8,
+5 buf_16, 16 clock gates, 227 dummy loads and 11 antenna diodes); its 1,310
+leaves drive 4.9 sinks on average with a median slew of 45.3 ps, and
+core_clk sinks arrive at 1.06 to 1.53 ns at typical on the extraction.
+
+.. image:: images/area_recovery_d5d7576.png
+   :alt: Base of release 1.1 at d5d7576, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey
+
+The sign-off's timing sessions, read from its run folder after they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base, sign-off
+     - ``d5d7576`` base, sign-off sessions
+   * - core_clk setup, slow
+     - +0.116 ns
+     - +0.185 ns (``tags[28].match_loaded``)
+   * - hold, fast
+     - +0.018 ns
+     - +0.090 ns (``u_vec_row1`` ``A_DIN[26]``)
+   * - worst register clock slew, typical
+     - 148.7 ps
+     - 138.5 ps
+   * - capacitance, slow
+     - 293.3 fF of 300
+     - 265.8 fF of 300
+   * - slew, slow
+     - 0 pins over
+     - 2 pins over: ``_52140_/Y`` 2.785 ns and ``selected_row[137]/D`` 2.788 ns against 2.507 ns
+   * - mem_clk setup (flow report)
+     - +1.296 ns
+     - +1.307 ns
+   * - fetch loop (flow report), to registers and to the window SRAM addresses
+     - +0.242, +1.541 ns
+     - +0.353, +2.236 ns
+
+``_52140_`` is an ``sg13g2_nand3_1`` in the corridor at (281, 117) um that
+drives ``u_win_align.selected_row[137]`` at (577, 287) um across the
+previous-frame SRAM row. Its net had 138.6 fF of wire on the routed base,
+below the first round's slew limit, and 180.9 fF after the first round's
+reroute; the second round could not size it, since the kit has no larger
+``nand3``, and the second round did not buffer. The run therefore cannot end
+in a pass. The base's sign-off was left running for its other checks; the
+revision's layout was stopped in its edit round (72 nets rerouted).
+
+The second round now also buffers the nets whose drivers have no larger size,
+as the first round does. It was run again on this base's first round as
+variant ``final_fix`` with that change.

@@ -11,7 +11,7 @@ at 133 MHz, with eight SRAM macros, full scan and clock gating. A second
 revision adds the band threshold of requirement 8 as a functional ECO on the
 routed base.
 
-![First base of release 1.1, at 3e7b29e, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/area_recovery_small.png)
+![Base of release 1.1 at d5d7576 (not yet passing sign-off), cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/area_recovery_d5d7576_small.png)
 
 ## Status
 
@@ -37,17 +37,21 @@ choices of tree, cells and repair changed (run record
   more than 8; the second round also sizes up drivers over the slew and
   capacitance limits; `make check-tree` also holds tree cells to the fanout
   limit.
+- the commit after this README's figures: the second round also buffers the
+  nets whose drivers have no larger size.
 
-The base laid out at `3e7b29e` held 788,838 um2 of placed cells, 51.5% of
-the core with the SRAMs (1.0: 859,719 um2, 54.2%); the tree fell from
-90,818 to 34,553 um2 and the hold buffers from 21,718 to 6,973 um2. Its
-sign-off's timing sessions gave setup +0.019 ns at slow, hold +0.096 ns at
-fast and 130.3 ps of clock slew at typical, but one flop output at 332.6 fF
-against 300 fF and three gated tree roots driving 16 and 32 leaves against
-the fanout limit of 8, so it cannot pass. `d5d7576` fixes both causes; its
-base is estimated near 51.8%. A `make signoff` of `d5d7576` from an empty
-`build/` was running when this was written, so release 1.1 has no layout
-that passes sign-off yet, and `make release` has not been run for it.
+The base laid out from an empty `build/` at `d5d7576` holds 796,028 um2 of
+placed cells, 51.8% of the core with the SRAMs (1.0: 859,719 um2, 54.2%):
+the tree fell from 90,818 to 41,864 um2 and the hold buffers from 21,718 to
+5,879 um2. Its sign-off's timing sessions give core_clk setup +0.185 ns at
+slow (1.0: +0.116), hold +0.090 ns at fast (1.0: +0.018), 138.5 ps of clock
+slew at typical (1.0: 148.7) and capacitance within its limits, but two pins
+of one net over the slew limit at slow (2.79 ns against 2.51 ns, an
+`sg13g2_nand3_1` that the second round could neither size nor buffer), so
+it cannot pass. The fix is committed and was being checked on that base
+when this was written. The earlier base at `3e7b29e` (51.5%) missed the
+capacitance and fanout limits. Release 1.1 has no layout that passes
+sign-off yet, and `make release` has not been run for it.
 
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
 made; a tag is not carried by every clone, so releases are named here by
@@ -111,24 +115,28 @@ uncertainty.
 | ECO disturbance | cells added plus moved at most 400 | not applicable | 26 (`eco_cells_touched`: 14 added, 12 moved); `scripts/check_eco.tcl`, which counts each renamed spare as added, finds 19 and 12, a difference not traced cell by cell | met |
 | power | reported | 68.3 mW on the workload | 66.9 mW on the workload at threshold 4 | reported |
 
-Release 1.1's first full base, at `3e7b29e` (variant `final`), which does
-not pass sign-off and was superseded by `d5d7576`: the figures come from the
-timing sessions of its sign-off run (read before its verdict), the flow's
-report (`make report STAGE=6_final VARIANT=final`), `scripts/cell_classes.tcl`,
-`make check-tree` and `make check-layout` on the finished database.
+Release 1.1's base at `d5d7576` (variant `final`), built from an empty
+`build/` by `make signoff`, which does not pass sign-off (one net over the
+slew limit): the figures come from the timing sessions of its sign-off run
+(read before its verdict), the flow's report (`make report STAGE=6_final
+VARIANT=final`), `scripts/cell_classes.tcl` and `make check-tree`.
 
-| target | required | 1.0 base (sign-off) | 1.1 base at `3e7b29e` | status |
+| target | required | 1.0 base (sign-off) | 1.1 base at `d5d7576` | status |
 |---|---|---|---|---|
-| utilization | 52% | 54.2% | 51.5% (cells 788,838 um2); `make check-layout` passes at its new bound of 52.0% | met on that layout |
-| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.019 ns at slow | met on that layout |
-| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.292 ns at slow (flow report) | met on that layout |
-| hold | slack at least 0 | +0.018 ns at fast | +0.096 ns at fast | met on that layout |
-| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.254 ns, +2.014 ns (flow report) | met on that layout |
-| clock slew | at most 150 ps at typical | 148.7 ps | 130.3 ps | met on that layout |
-| capacitance | within Liberty's | worst 293.3 fF of 300 | 332.6 fF of 300 at `u_win_align.selected_row[72]/Q` | missed; fixed in `d5d7576` |
-| fanout | at most 8 | met | 32 on three gated tree roots | missed; fixed in `d5d7576` |
-| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 1,889 buffers, 34,553 um2, 10 levels | |
+| utilization | 52% | 54.2% | 51.8% (cells 796,028 um2) | met on that layout |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.185 ns at slow | met on that layout |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.307 ns at slow (flow report) | met on that layout |
+| hold | slack at least 0 | +0.018 ns at fast | +0.090 ns at fast | met on that layout |
+| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.353 ns, +2.236 ns (flow report) | met on that layout |
+| clock slew | at most 150 ps at typical | 148.7 ps | 138.5 ps | met on that layout |
+| capacitance | within Liberty's | worst 293.3 fF of 300 | worst 265.8 fF of 300 | met on that layout |
+| slew | within Liberty's | 0 pins over | 2 pins over at slow, 2.79 ns against 2.51 ns | missed; fix committed |
+| fanout | at most 8 | met | clock tree at most 8 (`make check-tree`); sign-off's own count not read | not judged yet |
+| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 2,204 buffers, 41,864 um2, 14 levels | |
 | power | reported | 68.3 mW, of which the clock network 33.6 mW | not read | |
+
+The first 1.1 base, at `3e7b29e`, reached 51.5% with setup +0.019 ns but
+missed the capacitance and fanout limits (`runs/area_recovery.rst`).
 
 ## What is closed and what is open
 
@@ -143,19 +151,20 @@ four-state check on the same database.
 Open:
 
 - **Release 1.1 sign-off**: no 1.1 layout passes sign-off yet. The
-  `3e7b29e` base misses the capacitance and fanout limits; the layout of
-  `d5d7576` from an empty `build/`, its recorded sign-offs of both revisions,
-  the project's checks on them and `make release` had not ended.
+  `3e7b29e` base misses the capacitance and fanout limits, the `d5d7576`
+  base the slew limit on one net. A `make signoff` from an empty `build/` at
+  the commit with the second round's buffering, both revisions' recorded
+  sign-offs, the project's checks on them and `make release` remain to be
+  run; a recorded base sign-off takes about 4 h here.
 - **Utilization** is 54.2% in release 1.0 against the 52% target, since
   revision 5 added 1,068 flops in the outline that the limits hold; its base
   now fails the layout check's 52.0% bound. Release 1.1's base is at 51.5%.
-- **Setup margin** of the `3e7b29e` base is +0.019 ns (1.0: +0.116 ns),
-  on the path from `u_band_sizer.b_column` to
+- The path from `u_band_sizer.b_column` to
   `u_fetch_ctrl.tags[16].match_loaded`, where an `sg13g2_nor4_2` drives
-  84 fF at 1.15 ns of slew before a buffer beside the register. The tree
-  moved that pair's clock arrivals 0.160 ns apart; the path itself was not
-  edited.
-- 4,869 buffers from timing-driven placement (40,617 um2) sit on paths with
+  about 80 fF at over 1 ns of slew before a buffer beside the register, was
+  not edited. It was the worst path of 1.0 and of the `3e7b29e` base
+  (+0.019 ns there); on the `d5d7576` base the worst is +0.185 ns.
+- 4,869 buffers from timing-driven placement (40,617 um2) sat on paths with
   at least 1 ns of setup slack on the `3e7b29e` base and were kept
   (`runs/area_recovery.rst`).
 - **DRC density**: the sign-off configurations leave the kit's density

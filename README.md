@@ -37,8 +37,8 @@ choices of tree, cells and repair changed (run record
   more than 8; the second round also sizes up drivers over the slew and
   capacitance limits; `make check-tree` also holds tree cells to the fanout
   limit.
-- the commit after this README's figures: the second round also buffers the
-  nets whose drivers have no larger size.
+- `b2a825c`: the second round also buffers the nets whose drivers have no
+  larger size.
 
 The base laid out from an empty `build/` at `d5d7576` holds 796,028 um2 of
 placed cells, 51.8% of the core with the SRAMs (1.0: 859,719 um2, 54.2%):

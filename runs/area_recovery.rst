@@ -878,3 +878,61 @@ revision's layout was stopped in its edit round (72 nets rerouted).
 The second round now also buffers the nets whose drivers have no larger size,
 as the first round does. It was run again on this base's first round as
 variant ``final_fix`` with that change.
+The ``final_fix`` variant's database was lost with its machine before it was
+checked.
+
+Layout from an empty build at ``8fd7742``
+-----------------------------------------
+
+``make signoff`` in a fresh clone of ``8fd7742`` (the second round buffers
+nets whose drivers have no larger size, ``b2a825c``) with an empty
+``build/``, ``THREADS=8``, started at 11:40 UTC. Wall times from its
+timestamped log: synthesis to global route 15 min (global route ended
+11:55), detailed route 30 min (ended 12:26), first routed-database round to
+12:56 plus its reroute and antenna rounds, second round with fill and GDS
+ended 13:45: 2 h 05 min to the base's GDS. The revision's layout
+(``eco_edit`` then ``eco``) ran from 13:47 to 14:39 beside the base's
+recorded sign-off, which started at 13:45.
+
+Second round: 31, 5, 2 and 1 drivers resized in four passes and 31 nets
+buffered for slew or capacitance on the first round's extraction.
+
+Figures read on this run's databases before the sign-off verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - base (``final``)
+     - revision (``eco``)
+   * - placed cells, fill left out (flow's final report classes)
+     - 796,661 um2
+     - 796,781 um2
+   * - utilization, cells and SRAMs over the 2,640,310 um2 core
+     - 51.79%
+     - 51.80%
+   * - clock tree (``make check-tree``, typical)
+     - worst sink slew 128.0 ps (limit 150), largest tree fanout 8
+     - not run
+   * - setup, worst, sign-off timing session, func mode
+     - +0.1845 ns slow, +1.7898 typical, +2.5237 fast
+     - sign-off not ended
+   * - hold, worst, sign-off timing session, func mode
+     - +0.1540 slow, +0.1401 typical, +0.1005 ns fast
+     - sign-off not ended
+   * - slew and capacitance, every corner and mode
+     - no pin reported over its limit
+     - sign-off not ended
+   * - fanout over 8, antenna diodes left out (own count on ``6_final.odb``)
+     - only the two spare tie cells (53 each), as in release 1.0
+     - not run
+
+The setup and hold figures are the worst slack lines of the base's sign-off
+timing reports (``timing/func/*/setup.rpt``, ``hold.rpt``) in its running
+``--record`` session; the sign-off verdict, DRC, LVS, IR drop and the
+project's checks (scan flush, layout, pins, four-state) had not ended when
+this record was written, nor had the revision's sign-off. OpenSTA's fanout
+report counts antenna diodes and lists 19 buffers over 8 (worst
+``eco_slew_2421951/X`` with 17 pins); sign-off leaves antenna diodes aside,
+and the own count above does the same. Whether sign-off agrees is open
+until its verdict.

@@ -153,9 +153,14 @@ Open:
 - **Release 1.1 sign-off**: no 1.1 layout passes sign-off yet. The
   `3e7b29e` base misses the capacitance and fanout limits, the `d5d7576`
   base the slew limit on one net. A `make signoff` from an empty `build/` at
-  the commit with the second round's buffering, both revisions' recorded
-  sign-offs, the project's checks on them and `make release` remain to be
-  run; a recorded base sign-off takes about 4 h here.
+  the commit with the second round's buffering (`8fd7742`) reached both
+  revisions' GDS (base 2 h 05 min from an empty `build/`; base 51.79%,
+  revision 51.80%; base setup +0.185 ns, hold +0.101 ns, no slew or
+  capacitance pin over its limit in the sign-off's timing reports; clock
+  slew 128.0 ps; `runs/area_recovery.rst`), but neither recorded sign-off
+  had ended when this was written; the verdicts, the project's checks on
+  those databases and `make release` remain open. A recorded sign-off takes
+  about 4 h here (one deck of the kit's extra DRC rules on one core).
 - **Utilization** is 54.2% in release 1.0 against the 52% target, since
   revision 5 added 1,068 flops in the outline that the limits hold; its base
   now fails the layout check's 52.0% bound. Release 1.1's base is at 51.5%.

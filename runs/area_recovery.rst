@@ -936,3 +936,18 @@ report counts antenna diodes and lists 19 buffers over 8 (worst
 ``eco_slew_2421951/X`` with 17 pins); sign-off leaves antenna diodes aside,
 and the own count above does the same. Whether sign-off agrees is open
 until its verdict.
+
+Both recorded sign-offs fail: the ``legal`` check (``check_placement``)
+found, on the base at 13:48 and on the revision at 14:46, that
+``u_win_align.next_capture[65]$_DFF_P_``, sized up to ``sg13g2_sdfrbpq_2``
+by a routed-database round, overlaps ``fanout20779`` (``sg13g2_buf_1``) by
+one site at (910.08 to 910.56, 646.38) um, and the kit's DRC decks mark the
+same place on both revisions (front: ``Act.b`` and ``Cnt.b``; back:
+``M1.b``; every other deck that had ended held no item). The flop's
+placement status is ``FIRM`` on the routed database, and the round's
+``detailed_placement`` left the overlap in place. Read from the log and the
+database, not yet fixed: the next step is for the routed-database rounds to
+legalize a resized cell whatever its placement status (set it ``PLACED``
+before ``detailed_placement`` and restore the status after), with
+``check_placement`` run in the round so that it fails there, then the same
+``make signoff`` from an empty ``build/``.

@@ -158,8 +158,14 @@ Open:
   revision 51.80%; base setup +0.185 ns, hold +0.101 ns, no slew or
   capacitance pin over its limit in the sign-off's timing reports; clock
   slew 128.0 ps; `runs/area_recovery.rst`), but neither recorded sign-off
-  had ended when this was written; the verdicts, the project's checks on
-  those databases and `make release` remain open. A recorded sign-off takes
+  had ended when this was written, and both will fail: a flop that a
+  routed-database round sized up (`u_win_align.next_capture[65]`,
+  `sg13g2_sdfrbpq_2`, placement status `FIRM`) overlaps its neighbour by
+  one site, which sign-off's `legal` check and the kit's front and back DRC
+  decks report on both revisions. The rounds' legalization must move
+  resized cells whatever their status; that fix, a new `make signoff` from
+  an empty `build/`, the project's checks on its databases and
+  `make release` remain open. A recorded sign-off takes
   about 4 h here (one deck of the kit's extra DRC rules on one core).
 - **Utilization** is 54.2% in release 1.0 against the 52% target, since
   revision 5 added 1,068 flops in the outline that the limits hold; its base

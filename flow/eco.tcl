@@ -337,9 +337,26 @@ if {$::eco_revision} {
     }
     puts "eco: [llength $eco_locked] unchanged cells locked for legalization"
 }
+# A cell that this round resized is legalized whatever its status: capture
+# flops are FIRM (flow/captures.tcl), and on the 8fd7742 base a capture flop
+# sized up to sg13g2_sdfrbpq_2 kept its place and overlapped its neighbour
+# by one site, which detailed_placement does not move a FIRM cell to clear.
+set eco_firm {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $before $name]
+            && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+        $inst setPlacementStatus PLACED
+        lappend eco_firm $inst
+    }
+}
+puts "eco: [llength $eco_firm] resized FIRM cells legalized"
 detailed_placement
 foreach inst $eco_locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $eco_firm {
+    $inst setPlacementStatus FIRM
 }
 report_worst_slack -max
 report_worst_slack -min

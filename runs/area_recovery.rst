@@ -951,3 +951,10 @@ legalize a resized cell whatever its placement status (set it ``PLACED``
 before ``detailed_placement`` and restore the status after), with
 ``check_placement`` run in the round so that it fails there, then the same
 ``make signoff`` from an empty ``build/``.
+
+The routed-database rounds now set each cell that the round resized and that
+is ``FIRM`` to ``PLACED`` for ``detailed_placement`` and restore its status
+after it (``flow/eco.tcl``). Checked so far only on this base's finished
+database: with the flop set ``PLACED``, ``detailed_placement`` moved
+``fanout20779`` one row (3.8 um) and ``check_placement`` came out clean. The
+change has not been run through a layout.

@@ -358,6 +358,9 @@ foreach inst $eco_locked {
 foreach inst $eco_firm {
     $inst setPlacementStatus FIRM
 }
+# The round stops here if any cell overlaps another or leaves its row,
+# rather than at the sign-off's placement check hours later.
+check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 

@@ -166,12 +166,12 @@ Release 1.1
 ~~~~~~~~~~~
 
 Release 1.1 keeps the outline and brings the cells to the 52% target by
-changing the flow's tree and repair (``runs/area_recovery.rst``). Its first
-finished base (commit ``3e7b29e``, variant ``final``) holds the cells below
-beside release 1.0's; that base misses two sign-off limits and is followed by
-the layout of ``d5d7576``, whose account replaces it here once built.
+changing the flow's tree and repair (``runs/area_recovery.rst``). Its
+finished base, laid out by ``make signoff`` from an empty ``build/`` at
+commit ``b9bcdbd`` (variant ``final``), holds the cells below beside release
+1.0's (``scripts/cell_classes.tcl`` on each ``6_final.odb``).
 
-.. list-table:: Routed base, release 1.0 (``95d4775``) and 1.1 (``3e7b29e``)
+.. list-table:: Routed base, release 1.0 (``95d4775``) and 1.1 (``b9bcdbd``)
    :header-rows: 1
 
    * - class
@@ -183,46 +183,48 @@ the layout of ``d5d7576``, whose account replaces it here once built.
      - 36,467
      - 674,078
      - 36,467
-     - 674,033
+     - 674,141
    * - buffers from timing-driven placement
      - 5,662
      - 49,214
-     - 5,663
-     - 49,041
+     - 5,661
+     - 49,473
    * - fanout, other repair and port buffers
      - 1,804
      - 15,077
-     - 1,812
-     - 15,169
+     - 1,828
+     - 15,997
    * - hold buffers
      - 1,330
      - 21,718
-     - 427
-     - 6,973
-   * - clock tree buffers
+     - 361
+     - 5,895
+   * - clock tree buffers and dummy loads
      - 2,175
      - 90,818
-     - 1,889
-     - 34,553
+     - 2,204
+     - 41,864
    * - tie cells and antenna diodes
      - 1,263
      - 8,812
-     - 1,310
-     - 9,068
+     - 1,351
+     - 9,291
    * - all placed cells
      - 48,701
      - 859,719
-     - 47,568
-     - 788,838
+     - 47,872
+     - 796,661
    * - utilization with the SRAMs
      -
      - 54.2%
      -
-     - 51.5%
+     - 51.8%
 
-The tree of buf_4 leaves and a buf_8 trunk takes 56,265 um2 less than 1.0's
-buf_16 tree, and the shallower tree needs 903 fewer hold buffers. The target
-allows 802,285 um2 of cells in this core.
+The tree of buf_4 leaves and a buf_8 trunk, buffered every 150 um, takes
+48,954 um2 less than 1.0's buf_16 tree, and the hold margin measured at the
+fast corner needs 969 fewer hold buffers. The target allows 802,285 um2 of
+cells in this core; the base is 5,624 um2 under it, and the band threshold
+revision adds 136 um2 (``runs/area_recovery.rst``).
 
 Bands
 -----

@@ -14,3 +14,5 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 5 with the band threshold,3fe3c39 and eco/rtl.patch,1509821,routed (sign-off),eco,-3.121,,-3.121,,,route_rev5.rst
 5,3fe3c39,95d4775,routed (sign-off corner parasitics),final,0.242,1.541,0.116,0.00,1.296,closing_rev5.rst
 5 with the band threshold,3fe3c39 and eco/rtl.patch,95d4775,routed (sign-off corner parasitics),eco,0.242,0.661,0.120,0.00,1.296,closing_rev5.rst
+5,3fe3c39,b9bcdbd,routed (sign-off corner parasitics),final,0.338,2.198,0.185,0.00,1.306,area_recovery.rst
+5 with the band threshold,3fe3c39 and eco/rtl.patch,b9bcdbd,routed (sign-off corner parasitics),eco,0.222,1.354,0.184,0.00,1.306,area_recovery.rst

@@ -958,3 +958,221 @@ after it (``flow/eco.tcl``). Checked so far only on this base's finished
 database: with the flop set ``PLACED``, ``detailed_placement`` moved
 ``fanout20779`` one row (3.8 um) and ``check_placement`` came out clean. The
 change has not been run through a layout.
+
+Layout from an empty build at ``b9bcdbd``
+-----------------------------------------
+
+Two changes since ``8fd7742``: the routed-database rounds legalize each
+cell that the round resized whatever its placement status (``8bc4801``),
+and they run ``check_placement`` after legalization, so that an overlap
+stops the round (``b9bcdbd``). ``make signoff`` ran in a fresh clone of
+``b9bcdbd`` with an empty ``build/``, ``THREADS=8``, from 18:10 UTC, on a
+machine of the same kind with the same tool versions that ran this flow
+about twice as fast as the one of the ``8fd7742`` run. Wall times from its
+timestamped log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - wall time
+   * - synthesis, floorplan, placement, tree, global route
+     - 18:10:30
+     - 18:17:58
+     - 7.5 min
+   * - detailed route with its antenna pass
+     - 18:17:59
+     - 18:32:15
+     - 14 min
+   * - first routed-database round (``final_first``), reroute, antenna rounds, open-net round
+     - 18:32:21
+     - 18:53:33
+     - 21 min
+   * - second round (``final``), fill, GDS
+     - 18:53:33
+     - 19:15:23
+     - 22 min
+   * - base from an empty ``build/`` to GDS
+     - 18:10:30
+     - 19:15:23
+     - 65 min
+   * - revision's layout (``eco_edit``, ``eco``) and ``make check-tree``, beside the base's sign-off
+     - 19:15:39
+     - 19:46:22
+     - 31 min
+
+The rounds did what the ``8fd7742`` run's did, with the same counts: the
+first round moved 8 far register sinks onto leaves, resized 51, 29 and 6
+drivers and buffered 51 nets, and rerouted 1,356 nets; the second resized
+31, 5, 2 and 1 drivers, buffered 31 nets, and legalized one resized
+``FIRM`` cell (the ``8fd7742`` run's overlapping capture flop);
+``check_placement`` passed in every round. Each round's detailed route
+ended with 0 violations.
+
+Classes (``scripts/cell_classes.tcl`` on each ``6_final.odb``, fill, taps
+and SRAMs left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - base cells
+     - base um2
+     - revision cells
+     - revision um2
+   * - logic
+     - 25,984
+     - 246,951
+     - 25,985
+     - 246,958
+   * - inverters
+     - 4,065
+     - 22,587
+     - 4,065
+     - 22,587
+   * - flops
+     - 6,344
+     - 402,926
+     - 6,347
+     - 403,116
+   * - clock gates
+     - 16
+     - 494
+     - 16
+     - 494
+   * - spares
+     - 58
+     - 1,183
+     - 55
+     - 998
+   * - timing-driven placement buffers
+     - 5,661
+     - 49,473
+     - 5,661
+     - 49,473
+   * - fanout buffers
+     - 1,180
+     - 8,776
+     - 1,180
+     - 8,776
+   * - repair buffers
+     - 624
+     - 6,844
+     - 624
+     - 6,844
+   * - other buffers
+     - 24
+     - 377
+     - 28
+     - 463
+   * - hold buffers
+     - 361
+     - 5,895
+     - 363
+     - 5,928
+   * - clock buffers and dummy loads
+     - 2,204
+     - 41,864
+     - 2,204
+     - 41,864
+   * - tie cells
+     - 1,068
+     - 7,751
+     - 1,068
+     - 7,751
+   * - antenna diodes
+     - 283
+     - 1,540
+     - 284
+     - 1,546
+   * - all placed cells
+     - 47,872
+     - 796,661
+     - 47,880
+     - 796,797
+   * - utilization with the 570,676 um2 of SRAMs over the 2,640,310 um2 core
+     -
+     - 51.79%
+     -
+     - 51.79%
+
+Release 1.0's base held 859,719 um2 (54.2%); the target allows 802,285 um2.
+
+The tree (``make check-tree`` on the base, typical corner, wires from the
+SPEF) holds 2,237 cells and 42,559 um2 in 14 levels at most: by master
+774 buf_4, 1,204 buf_8, 5 buf_16, 16 slgcp_1 clock gates, 227 dummy loads
+(9 buf_4, 32 buf_8, 104 inv_1, 55 inv_2, 27 inv_4) and 11 antenna diodes.
+By level, core_clk runs buf_8 from level 1 to 13 (2, 2, 4, 5, 3, 9, 20, 33,
+57, 149, 311, 451, 128 cells, with 3 buf_4 and 4 buf_16 among them and the
+16 clock gates at levels 5 to 9) and ends in 724 buf_4 and 8 buf_8 leaves at
+level 14; mem_clk runs buf_8 over five levels to 46 buf_4 leaves at level 6.
+Its 1,310 leaves drive 4.9 sinks on average (at most 7), 16.7 fF of pins and
+19.6 fF of wire on average; leaf slew median 45.3 ps, worst 127.8 ps
+(limit 150); no tree cell drives more than 8. core_clk sinks arrive at
+1,064.9 to 1,529.1 ps at typical. The revision's tree gives the same
+figures (``make check-tree`` on ``eco``).
+
+Timing from the sign-off runs' reports (``timing/<mode>/<corner>/``,
+worst slack of each report, read while the runs went on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base
+     - base (``final``)
+     - revision (``eco``)
+   * - core_clk setup, func, slow
+     - +0.116 ns
+     - +0.1847 ns (``u_band_sizer.b_column[1]`` to ``u_fetch_ctrl.tags[28].match_loaded``)
+     - +0.1844 ns
+   * - setup, func, typical and fast
+     -
+     - +1.7898, +2.5237 ns
+     - +1.7895, +2.5237 ns
+   * - setup, shift, slow
+     -
+     - +1.1320 ns
+     - +1.1287 ns
+   * - hold, func, slow, typical, fast
+     - +0.018 ns at fast
+     - +0.1573, +0.1418, +0.0991 ns (fast: ``tags[11].tag_key[10]`` to ``tags[15].tag_key[15]``)
+     - +0.1585, +0.1426, +0.1006 ns
+   * - hold, shift, fast
+     -
+     - +0.0991 ns
+     - +0.1006 ns
+   * - slew and capacitance, every corner and mode
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over
+   * - clock slew at typical (``make check-tree``)
+     - 148.7 ps
+     - 127.8 ps
+     - 127.8 ps
+   * - mem_clk setup, slow (``make report``)
+     - +1.296 ns
+     - +1.306 ns
+     - +1.306 ns
+   * - fetch loop at slow (``make report``), to registers and to the window SRAM addresses
+     - +0.242, +1.541 ns
+     - +0.338, +2.198 ns
+     - +0.222, +1.354 ns
+
+Every margin of 1.0 is kept or widened: setup by 0.069 ns, hold at fast by
+0.081 ns, clock slew by 20.9 ps. The fetch loop to the window SRAM
+addresses is the only figure that fell on the revision against its base
+(+2.198 to +1.354 ns, its start now ``u_config.band_threshold[1]``); it stays
+positive, and the revision of 1.0 had +0.661 ns there.
+
+.. image:: images/area_recovery_b9bcdbd.png
+   :alt: Base of release 1.1 at b9bcdbd, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey
+
+Sign-off verdicts: not ended when this section was written. Every check of
+the base's recorded run that had ended by 19:26 passed, ``placement`` (with
+its legality item) and ``lvs`` among them, and the front, back, wells and
+three of the six extra DRC decks held no marker; the revision's run had
+passed its timing, electrical, frozen, power, IR drop and routing checks by
+19:53.

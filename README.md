@@ -11,15 +11,15 @@ at 133 MHz, with eight SRAM macros, full scan and clock gating. A second
 revision adds the band threshold of requirement 8 as a functional ECO on the
 routed base.
 
-![Base of release 1.1 at d5d7576 (not yet passing sign-off), cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/area_recovery_d5d7576_small.png)
+![Base of release 1.1 laid out at b9bcdbd, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey](runs/images/area_recovery_b9bcdbd_small.png)
 
 ## Status
 
-**Release 1.1 is in progress and not signed off.** It brings the
-standard-cell area down to the specification's 52% utilization without
-changing RTL revision 5, the band threshold patch, the outline, the pins,
-the SRAM places, the grid, the modes or the constraints; only the flow's
-choices of tree, cells and repair changed (run record
+**Release 1.1 is laid out and its sign-offs are running; it is not signed
+off yet.** It brings the standard-cell area down to the specification's 52%
+utilization without changing RTL revision 5, the band threshold patch, the
+outline, the pins, the SRAM places, the grid, the modes or the constraints;
+only the flow's choices of tree, cells and repair changed (run record
 `runs/area_recovery.rst`):
 
 - `9b2efca`: a clock tree of buf_4 leaves and a buf_8 trunk with a buffer
@@ -39,19 +39,22 @@ choices of tree, cells and repair changed (run record
   limit.
 - `b2a825c`: the second round also buffers the nets whose drivers have no
   larger size.
+- `8bc4801`, `b9bcdbd`: the routed-database rounds legalize every cell that
+  they resized, whatever its placement status, and stop on any overlap
+  (`check_placement`).
 
-The base laid out from an empty `build/` at `d5d7576` holds 796,028 um2 of
-placed cells, 51.8% of the core with the SRAMs (1.0: 859,719 um2, 54.2%):
-the tree fell from 90,818 to 41,864 um2 and the hold buffers from 21,718 to
-5,879 um2. Its sign-off's timing sessions give core_clk setup +0.185 ns at
-slow (1.0: +0.116), hold +0.090 ns at fast (1.0: +0.018), 138.5 ps of clock
-slew at typical (1.0: 148.7) and capacitance within its limits, but two pins
-of one net over the slew limit at slow (2.79 ns against 2.51 ns, an
-`sg13g2_nand3_1` that the second round could neither size nor buffer), so
-it cannot pass. The fix is committed and was being checked on that base
-when this was written. The earlier base at `3e7b29e` (51.5%) missed the
-capacitance and fanout limits. Release 1.1 has no layout that passes
-sign-off yet, and `make release` has not been run for it.
+`make signoff` from an empty `build/` at `b9bcdbd` laid out both revisions
+(base GDS in 65 min, revision 31 min more): 796,661 um2 of placed cells on
+the base and 796,797 um2 on the revision, 51.79% of the core with the SRAMs
+on both (1.0: 859,719 um2, 54.2%). The tree fell from 90,818 to 41,864 um2
+and the hold buffers from 21,718 to 5,895 um2. The sign-off runs' timing
+reports give core_clk setup +0.185 ns at slow (1.0: +0.116), hold +0.099 ns
+at fast (1.0: +0.018), no pin over its slew or capacitance limit, and
+127.8 ps of clock slew at typical (1.0: 148.7). Every check of both recorded
+sign-offs that had ended when this was written passed, LVS, placement
+legality, timing and electrical among them; the base's DRC with the kit's
+extra rules was still running. Release 1.1's verdicts, the project's checks
+on these databases and `make release` are open until they end.
 
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
 made; a tag is not carried by every clone, so releases are named here by
@@ -115,28 +118,28 @@ uncertainty.
 | ECO disturbance | cells added plus moved at most 400 | not applicable | 26 (`eco_cells_touched`: 14 added, 12 moved); `scripts/check_eco.tcl`, which counts each renamed spare as added, finds 19 and 12, a difference not traced cell by cell | met |
 | power | reported | 68.3 mW on the workload | 66.9 mW on the workload at threshold 4 | reported |
 
-Release 1.1's base at `d5d7576` (variant `final`), built from an empty
-`build/` by `make signoff`, which does not pass sign-off (one net over the
-slew limit): the figures come from the timing sessions of its sign-off run
-(read before its verdict), the flow's report (`make report STAGE=6_final
-VARIANT=final`), `scripts/cell_classes.tcl` and `make check-tree`.
+Release 1.1 at `b9bcdbd`, laid out from an empty `build/` by `make
+signoff` (base variant `final`, revision variant `eco`): figures from the
+timing reports of its running recorded sign-offs, the flow's report (`make
+report STAGE=6_final`), `scripts/cell_classes.tcl` and `make check-tree`
+(run record `runs/area_recovery.rst`).
 
-| target | required | 1.0 base (sign-off) | 1.1 base at `d5d7576` | status |
-|---|---|---|---|---|
-| utilization | 52% | 54.2% | 51.8% (cells 796,028 um2) | met on that layout |
-| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.185 ns at slow | met on that layout |
-| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.307 ns at slow (flow report) | met on that layout |
-| hold | slack at least 0 | +0.018 ns at fast | +0.090 ns at fast | met on that layout |
-| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.353 ns, +2.236 ns (flow report) | met on that layout |
-| clock slew | at most 150 ps at typical | 148.7 ps | 138.5 ps | met on that layout |
-| capacitance | within Liberty's | worst 293.3 fF of 300 | worst 265.8 fF of 300 | met on that layout |
-| slew | within Liberty's | 0 pins over | 2 pins over at slow, 2.79 ns against 2.51 ns | missed; fix committed |
-| fanout | at most 8 | met | clock tree at most 8 (`make check-tree`); sign-off's own count not read | not judged yet |
-| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 2,204 buffers, 41,864 um2, 14 levels | |
-| power | reported | 68.3 mW, of which the clock network 33.6 mW | not read | |
+| target | required | 1.0 base (sign-off) | 1.1 base | 1.1 band threshold revision | status |
+|---|---|---|---|---|---|
+| utilization | 52% | 54.2% | 51.79% (cells 796,661 um2) | 51.79% (cells 796,797 um2) | met |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.185 ns at slow | +0.184 ns at slow | met |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.306 ns (flow report) | +1.306 ns (flow report) | met |
+| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | +0.099 ns at fast | +0.101 ns at fast | met |
+| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.338 ns, +2.198 ns (flow report) | +0.222 ns, +1.354 ns (flow report) | met |
+| clock slew | at most 150 ps at typical | 148.7 ps | 127.8 ps | 127.8 ps | met |
+| slew, capacitance, fanout | within Liberty and the SDC | 0 pins over | 0 pins over in the timing reports; `electrical` passes | 0 pins over; `electrical` passes | met |
+| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 2,204 buffers and dummy loads, 41,864 um2, 14 levels | as the base | |
+| sign-off verdict | SIGNOFF PASS with `--record` | PASS | running | running | open |
 
-The first 1.1 base, at `3e7b29e`, reached 51.5% with setup +0.019 ns but
-missed the capacitance and fanout limits (`runs/area_recovery.rst`).
+The earlier 1.1 bases missed a limit each: `3e7b29e` (51.5%) the
+capacitance and fanout limits, `d5d7576` (51.8%) the slew limit on one net,
+and `8fd7742` (51.79%) placement legality and DRC at one resized flop
+(`runs/area_recovery.rst`).
 
 ## What is closed and what is open
 
@@ -150,31 +153,22 @@ four-state check on the same database.
 
 Open:
 
-- **Release 1.1 sign-off**: no 1.1 layout passes sign-off yet. The
-  `3e7b29e` base misses the capacitance and fanout limits, the `d5d7576`
-  base the slew limit on one net. A `make signoff` from an empty `build/` at
-  the commit with the second round's buffering (`8fd7742`) reached both
-  revisions' GDS (base 2 h 05 min from an empty `build/`; base 51.79%,
-  revision 51.80%; base setup +0.185 ns, hold +0.101 ns, no slew or
-  capacitance pin over its limit in the sign-off's timing reports; clock
-  slew 128.0 ps; `runs/area_recovery.rst`), but neither recorded sign-off
-  had ended when this was written, and both will fail: a flop that a
-  routed-database round sized up (`u_win_align.next_capture[65]`,
-  `sg13g2_sdfrbpq_2`, placement status `FIRM`) overlaps its neighbour by
-  one site, which sign-off's `legal` check and the kit's front and back DRC
-  decks report on both revisions. The rounds' legalization must move
-  resized cells whatever their status; that fix, a new `make signoff` from
-  an empty `build/`, the project's checks on its databases and
-  `make release` remain open. A recorded sign-off takes
-  about 4 h here (one deck of the kit's extra DRC rules on one core).
+- **Release 1.1 sign-off**: both revisions laid out at `b9bcdbd` (51.79%)
+  are in their recorded sign-offs; until each ends SIGNOFF PASS, the
+  project's checks pass on its database and `make release` passes, release
+  1.1 is not signed off. A recorded sign-off's DRC with the kit's extra
+  rules takes hours (one deck on one core; 14,827 s for 1.0's base on an
+  earlier machine).
 - **Utilization** is 54.2% in release 1.0 against the 52% target, since
   revision 5 added 1,068 flops in the outline that the limits hold; its base
-  now fails the layout check's 52.0% bound. Release 1.1's base is at 51.5%.
+  now fails the layout check's 52.0% bound. Release 1.1's layouts are at
+  51.79%.
 - The path from `u_band_sizer.b_column` to
   `u_fetch_ctrl.tags[16].match_loaded`, where an `sg13g2_nor4_2` drives
   about 80 fF at over 1 ns of slew before a buffer beside the register, was
   not edited. It was the worst path of 1.0 and of the `3e7b29e` base
-  (+0.019 ns there); on the `d5d7576` base the worst is +0.185 ns.
+  (+0.019 ns there); on the `b9bcdbd` base the worst is +0.185 ns, from
+  `u_band_sizer.b_column[1]` to `u_fetch_ctrl.tags[28].match_loaded`.
 - 4,869 buffers from timing-driven placement (40,617 um2) sat on paths with
   at least 1 ns of setup slack on the `3e7b29e` base and were kept
   (`runs/area_recovery.rst`).
@@ -187,6 +181,10 @@ Open:
   allows fill. The chip's fill has to meet these rules
   (`runs/density_probe.rst`).
 - The SRAM macros are black boxes in DRC and LVS.
+- `check_placement` in the routed-database rounds and the legalization of
+  resized `FIRM` cells were first run in the `b9bcdbd` layout, where one
+  such cell was legalized and every round's check passed; no layout has
+  shown the check stopping a round.
 - The ECO stage's two start-up crashes in earlier runs were not traced to a
   cause. The revision's cells added by the sign-off command (14) and by
   `scripts/check_eco.tcl` (19, which counts each of the three renamed
@@ -221,17 +219,19 @@ Open:
 | `make report STAGE=6_final VARIANT=final` | a timing report of a stage's database on sign-off's corner parasitics, with the fetch loop's slack |
 | `make picture STAGE=3_place` | a picture of a stage's database in `build/pictures` |
 
-`build/` can be a link to a folder elsewhere. Measured wall times on this
-15-core machine (times differ between machines):
+`build/` can be a link to a folder elsewhere. Measured wall times on
+15-core machines of this kind (times differ between machines, and the same
+flow ran about twice as fast on the machine of the `b9bcdbd` run as on the
+one before):
 
-- from an empty `build/` to the base's GDS, `THREADS=8`: 1 h 50 min at
-  `9b2efca` (placement 6 min, global route 7 min, detailed route with its
-  antenna pass 46 min, routed-database stage 42 min), and 20 min more for
-  the second round that `3e7b29e` added;
-- the base's recorded sign-off of release 1.0: 14,827 s of DRC, of which one
-  deck of the kit's extra rules took 13,877 s on one core;
-- the revision's layout of release 1.0: about 1 h 20 min (two
-  routed-database rounds).
+- from an empty `build/` to the base's GDS, `THREADS=8`: 65 min at
+  `b9bcdbd` (synthesis to global route 7.5 min, detailed route with its
+  antenna pass 14 min, first routed-database round 21 min, second round
+  with fill and GDS 22 min); 2 h 05 min at `8fd7742` on the earlier machine;
+- the revision's layout at `b9bcdbd`: 31 min (two routed-database rounds and
+  `make check-tree`), beside the base's sign-off;
+- the base's recorded sign-off of release 1.0, earlier machine: 14,827 s of
+  DRC, of which one deck of the kit's extra rules took 13,877 s on one core.
 
 Once the base's GDS exists, `make signoff` runs the base's recorded
 sign-off (`SIGNOFF_THREADS`, default 8) beside the revision's layout and

@@ -120,15 +120,15 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - density left open: Activ at 29.84% can't reach 35% outside the cells; the chip's fill has to meet it
    * - :doc:`area_recovery`
      - ``3fe3c39``
-     - ``9b2efca``, ``7713eee``, ``3e7b29e`` (base from an empty ``build/`` to routing at ``9b2efca``), ``d5d7576`` (running)
-     - tree attempts on 1.0's placement; base GDS at ``3e7b29e``, its sign-off's timing sessions
-     - ``3e7b29e`` base +0.019 ns (sign-off session)
+     - ``9b2efca``, ``7713eee``, ``3e7b29e``, ``d5d7576``, ``8fd7742``, ``b9bcdbd`` (both revisions from an empty ``build/``)
+     - tree attempts on 1.0's placement; GDS and sign-off timing of each base; at ``b9bcdbd`` both revisions' GDS and recorded sign-offs
+     - ``b9bcdbd`` base +0.185 ns, revision +0.184 ns (sign-off reports, slow)
      - 0 ns
-     - +0.096 ns at fast (sign-off session)
+     - +0.099 ns base, +0.101 ns revision at fast (sign-off reports)
      - 0 at global route
-     - not ended at this record
-     - ``3e7b29e`` base 788,838 um2 (51.5%); revision not laid out
-     - buf_4 leaves and buf_8 trunk, buffered every 150 um; hold margin 0.02 ns; two routed-database rounds on the base; check-tree before sign-off
+     - ``8fd7742``: one overlap (Act.b, Cnt.b, M1.b); ``b9bcdbd``: front, back, wells and ended extra decks clean, verdicts running
+     - ``b9bcdbd`` base 796,661 um2, revision 796,797 um2 (51.79% both)
+     - buf_4 leaves and buf_8 trunk, buffered every 150 um; hold margin 0.02 ns; two routed-database rounds on the base that also buffer slew nets and legalize resized cells; check-tree before sign-off
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

@@ -212,6 +212,12 @@ scan-flush:
 	@test -n "$(DB)" || { echo "scan-flush: no database, run make place or give DB=path"; exit 1; }
 	SCAN_FLUSH_BUILD=$(SCAN_FLUSH_BUILD) scripts/scan_flush.sh $(DB)
 
+# check_placement, as the routed-database rounds call it, stops a script on an
+# overlap planted in a finished database (scripts/legal_probe.tcl)
+.PHONY: legal-probe
+legal-probe:
+	CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit $(CURDIR)/scripts/legal_probe.tcl
+
 # Clock pins of a finished database against the 150 ps limit at typical
 # (scripts/clock_tree.tcl), before its sign-off starts
 check-tree:

@@ -1170,6 +1170,11 @@ positive, and the revision of 1.0 had +0.661 ns there.
 .. image:: images/area_recovery_b9bcdbd.png
    :alt: Base of release 1.1 at b9bcdbd, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey
 
+``make legal-probe`` (``scripts/legal_probe.tcl``) on this base's
+``6_final.odb``: ``check_placement`` passed on the database as built; with
+``hold21679`` moved onto ``u_win_align.next_capture[65]`` it reported the
+overlap and raised ``DPL-0033``, which stops a round's script.
+
 Sign-off verdicts: not ended when this section was written. Every check of
 the base's recorded run that had ended by 19:26 passed, ``placement`` (with
 its legality item) and ``lvs`` among them, and the front, back, wells and

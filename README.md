@@ -183,8 +183,9 @@ Open:
 - The SRAM macros are black boxes in DRC and LVS.
 - `check_placement` in the routed-database rounds and the legalization of
   resized `FIRM` cells were first run in the `b9bcdbd` layout, where one
-  such cell was legalized and every round's check passed; no layout has
-  shown the check stopping a round.
+  such cell was legalized and every round's check passed. That the call
+  stops a script on an overlap is shown by `make legal-probe` on a finished
+  database (an overlap planted by moving one cell), not by a round.
 - The ECO stage's two start-up crashes in earlier runs were not traced to a
   cause. The revision's cells added by the sign-off command (14) and by
   `scripts/check_eco.tcl` (19, which counts each of the three renamed
@@ -209,6 +210,7 @@ Open:
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
 | `make finish` | the routed-database stage on the base route in two rounds: clock sinks, slew and capacitance, setup and hold, open nets (variant `final_first`), then setup and hold again on its extraction (variant `final`), each with fill and GDS |
 | `make signoff` | every result from the committed files: the whole flow, then side by side the base's full sign-off with `--record` and its clock, scan flush, layout, pin and four-state checks (`make base-signoff`) and the revision's layout, sign-off and checks (`make eco-signoff`), then `make views` |
+| `make legal-probe` | plants one overlap in the finished base and shows that `check_placement`, as the routed-database rounds call it, stops the script (`scripts/legal_probe.tcl`) |
 | `make check-tree DB=... SPEF=...` | the clock tree of a finished database by level and master, each leaf's load and slew at typical, and every clock pin against 150 ps (`scripts/clock_tree.tcl`) |
 | `make buffer-slack STAGE=6_final VARIANT=final` | the repair buffers of a database binned by the setup slack through them (`flow/buffer_slack.tcl`) |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |

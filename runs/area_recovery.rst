@@ -1175,9 +1175,39 @@ positive, and the revision of 1.0 had +0.661 ns there.
 ``hold21679`` moved onto ``u_win_align.next_capture[65]`` it reported the
 overlap and raised ``DPL-0033``, which stops a round's script.
 
-Sign-off verdicts: not ended when this section was written. Every check of
-the base's recorded run that had ended by 19:26 passed, ``placement`` (with
-its legality item) and ``lvs`` among them, and the front, back, wells and
-three of the six extra DRC decks held no marker; the revision's run had
-passed its timing, electrical, frozen, power, IR drop and routing checks by
-19:53.
+Sign-off verdicts. The base's recorded sign-off (``signoff run
+signoff/anguilla_occ.toml -j 8 --record``, from 19:15:39) ended at 21:11:27
+with **SIGNOFF PASS**: 29 checks passed, and ``frozen``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` were not applicable (``record`` wrote
+14 figures to ``runs/signoff.csv``, committed unchanged). Its DRC took
+6,947 s, with the kit's extra rules, 0 markers in every deck. Its figures:
+cells 796,661 um2, utilization 51.79%, setup +0.1847 ns, hold +0.0991 ns,
+clock slew 127.2 ps, IR drop 0.19% (2.25 mV), 0 router violations. The
+project's checks that ``make base-signoff`` runs next passed on the same
+database from 21:11 to 21:13: ``SCAN FLUSH PASS`` (8 core_clk chains and
+the mem_clk chain, flush 4 of 4 each), ``LAYOUT CHECK PASS`` (utilization
+51.8% in the window of 45.0 to 52.0%, 144 of 144 pass-through bits with
+two mem_clk stages, clock fanout at most 8, 0 of 179 configuration and
+fetch leaves over 6 sinks), ``check_pins: passed`` (540 of 540) and
+``XCHECK PASS``.
+
+Power on the workload, from the sign-off's ``power`` check (typical corner,
+the bench's activity), ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base
+     - 1.1 base (``b9bcdbd``)
+   * - total
+     - 68.3 mW
+     - 50.6 mW
+   * - clock network
+     - 33.6 mW (49%)
+     - 16.1 mW (32%)
+   * - sequential, combinational, SRAMs
+     - not copied here
+     - 26.9, 4.1, 3.5 mW
+
+The revision's sign-off had not ended when this was written.

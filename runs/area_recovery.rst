@@ -1191,8 +1191,10 @@ two mem_clk stages, clock fanout at most 8, 0 of 179 configuration and
 fetch leaves over 6 sinks), ``check_pins: passed`` (540 of 540) and
 ``XCHECK PASS``.
 
-Power on the workload, from the sign-off's ``power`` check (typical corner,
-the bench's activity), ``report.json``:
+Power on the workload, from the sign-off's ``power`` check
+(``report.json``): run ``test=workload``, mode func, corner
+``typ_1p20V_25C``, activity from a run without cell delays, so glitch power
+is left out:
 
 .. list-table::
    :header-rows: 1

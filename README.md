@@ -15,8 +15,9 @@ routed base.
 
 ## Status
 
-**Release 1.1 is laid out and its sign-offs are running; it is not signed
-off yet.** It brings the standard-cell area down to the specification's 52%
+**Release 1.1: the base is signed off; the band threshold revision's
+recorded sign-off and both release runs were still running when this was
+written.** It brings the standard-cell area down to the specification's 52%
 utilization without changing RTL revision 5, the band threshold patch, the
 outline, the pins, the SRAM places, the grid, the modes or the constraints;
 only the flow's choices of tree, cells and repair changed (run record
@@ -50,11 +51,14 @@ on both (1.0: 859,719 um2, 54.2%). The tree fell from 90,818 to 41,864 um2
 and the hold buffers from 21,718 to 5,895 um2. The sign-off runs' timing
 reports give core_clk setup +0.185 ns at slow (1.0: +0.116), hold +0.099 ns
 at fast (1.0: +0.018), no pin over its slew or capacitance limit, and
-127.8 ps of clock slew at typical (1.0: 148.7). Every check of both recorded
-sign-offs that had ended when this was written passed, LVS, placement
-legality, timing and electrical among them; the base's DRC with the kit's
-extra rules was still running. Release 1.1's verdicts, the project's checks
-on these databases and `make release` are open until they end.
+127.8 ps of clock slew at typical (1.0: 148.7). The base's recorded
+sign-off (`--record`) ended **SIGNOFF PASS** at `b9bcdbd`, DRC with the
+kit's extra rules included, and its scan flush, layout, pin and four-state
+checks passed on the same database; its workload power is 50.6 mW, of which
+the clock network 16.1 mW (1.0: 68.3 and 33.6 mW). The revision's recorded
+sign-off had passed every check that had ended (timing, electrical, LVS,
+frozen items among them) with its DRC still running, and the release runs
+(`make release`) had not ended.
 
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
 made; a tag is not carried by every clone, so releases are named here by
@@ -120,7 +124,8 @@ uncertainty.
 
 Release 1.1 at `b9bcdbd`, laid out from an empty `build/` by `make
 signoff` (base variant `final`, revision variant `eco`): figures from the
-timing reports of its running recorded sign-offs, the flow's report (`make
+base's recorded sign-off and the timing reports of the revision's running
+one, the flow's report (`make
 report STAGE=6_final`), `scripts/cell_classes.tcl` and `make check-tree`
 (run record `runs/area_recovery.rst`).
 
@@ -134,7 +139,8 @@ report STAGE=6_final`), `scripts/cell_classes.tcl` and `make check-tree`
 | clock slew | at most 150 ps at typical | 148.7 ps | 127.8 ps | 127.8 ps | met |
 | slew, capacitance, fanout | within Liberty and the SDC | 0 pins over | 0 pins over in the timing reports; `electrical` passes | 0 pins over; `electrical` passes | met |
 | clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 2,204 buffers and dummy loads, 41,864 um2, 14 levels | as the base | |
-| sign-off verdict | SIGNOFF PASS with `--record` | PASS | running | running | open |
+| sign-off verdict | SIGNOFF PASS with `--record` | PASS | PASS | running | base met |
+| power, workload | reported | 68.3 mW, clock network 33.6 mW | 50.6 mW, clock network 16.1 mW | not ended | reported |
 
 The earlier 1.1 bases missed a limit each: `3e7b29e` (51.5%) the
 capacitance and fanout limits, `d5d7576` (51.8%) the slew limit on one net,
@@ -153,10 +159,10 @@ four-state check on the same database.
 
 Open:
 
-- **Release 1.1 sign-off**: both revisions laid out at `b9bcdbd` (51.79%)
-  are in their recorded sign-offs; until each ends SIGNOFF PASS, the
-  project's checks pass on its database and `make release` passes, release
-  1.1 is not signed off. A recorded sign-off's DRC with the kit's extra
+- **Release 1.1 sign-off**: the base at `b9bcdbd` passed its recorded
+  sign-off and project checks; the revision's recorded sign-off and both
+  release runs had not ended when this was written, and until they pass,
+  release 1.1 is not signed off. A recorded sign-off's DRC with the kit's extra
   rules takes hours (one deck on one core; 14,827 s for 1.0's base on an
   earlier machine).
 - **Utilization** is 54.2% in release 1.0 against the 52% target, since

@@ -1212,4 +1212,41 @@ is left out:
      - not copied here
      - 26.9, 4.1, 3.5 mW
 
-The revision's sign-off had not ended when this was written.
+The revision's recorded sign-off (``signoff run
+signoff/anguilla_occ_eco.toml -j 6 --record``, from 19:46:23) ended at
+21:43:12 with **SIGNOFF PASS**: 30 checks passed, and ``rebuilt``,
+``levels``, ``faults`` and ``record`` were not applicable (15 figures
+written to ``runs/signoff.csv``, committed unchanged). DRC 7,008 s, 0
+markers in every deck; cells 796,797 um2, utilization 51.79%, setup
++0.1844 ns, hold +0.1006 ns, clock slew 127.2 ps, IR drop 0.19%. Its
+``frozen`` check found 0 changes to ports, pins, outline and clock tree
+(with the 6 allowed spare renames) and counts 10 cells added, 3 removed,
+2 resized, 11 moved and 102 nets rerouted: ``eco_cells_touched`` is 21
+against the limit of 400 (1.0's revision: 26). Workload power 49.3 mW on
+``test=eco_workload`` at typical, clock network 15.9 mW (1.0's revision:
+66.9 mW). The project's checks that ``make eco-signoff`` runs next passed
+on the same database from 21:43 to 21:44: ``LAYOUT CHECK PARTIAL (spare
+cells not judged)``, every judged item passing (utilization 51.8% in the
+window of 45.0 to 52.0%, 144 of 144 pass-through bits, clock fanout at most
+8, 0 of 181 configuration and fetch leaves over 6 sinks); the spare-cell
+item is left out on the revision by ``CHECK_SPARES=0``, since the revision
+uses spares; ``check_pins: passed``; ``ECO CHECK PASS`` (8 SRAMs and the
+supply shapes unchanged, 288 pass-through flops unchanged, 3 new flops on 3
+renamed spares; cells added 11, removed 3, moved 11, resized 2, where a
+renamed spare counts as one added and one removed); ``SCAN FLUSH PASS``
+(the 3 new flops on the spares' chains, 8 x 758 or 759 and 290 flops);
+``XCHECK PASS`` on the patched RTL. ``scripts/check_eco.tcl`` counts one
+cell added more than the sign-off command (11 against 10); that one was not
+traced.
+
+``make signoff`` then wrote both revisions' views and ended with exit 0 at
+21:47:57: 3 h 37 min from an empty ``build/`` to both recorded sign-offs,
+the project's checks and the views. The base's recorded sign-off took
+1 h 56 min, the revision's 1 h 57 min, each set by one deck of the kit's
+extra DRC rules on one core.
+
+Release runs, in the same clone with the ``runs/signoff.csv`` that the
+recorded runs had written: ``make release-base`` (``--release -j 8``, from
+21:11:48) ended at 21:22:35 with **SIGNOFF PASS**, 30 checks passed,
+``record`` among them (a release run leaves out the extra DRC rules for
+over 10,000 cells).

@@ -1234,7 +1234,8 @@ uses spares; ``check_pins: passed``; ``ECO CHECK PASS`` (8 SRAMs and the
 supply shapes unchanged, 288 pass-through flops unchanged, 3 new flops on 3
 renamed spares; cells added 11, removed 3, moved 11, resized 2, where a
 renamed spare counts as one added and one removed); ``SCAN FLUSH PASS``
-(the 3 new flops on the spares' chains, 8 x 758 or 759 and 290 flops);
+(8 chains of 758 or 759 flops and 290 mem_clk flops, the same lengths as
+the base's);
 ``XCHECK PASS`` on the patched RTL. ``scripts/check_eco.tcl`` counts one
 cell added more than the sign-off command (11 against 10); that one was not
 traced.

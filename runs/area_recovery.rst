@@ -1251,3 +1251,7 @@ recorded runs had written: ``make release-base`` (``--release -j 8``, from
 21:11:48) ended at 21:22:35 with **SIGNOFF PASS**, 30 checks passed,
 ``record`` among them (a release run leaves out the extra DRC rules for
 over 10,000 cells).
+``make release-eco`` (``--release -j 6``, from 21:46:12) ended at 22:00:22
+with **SIGNOFF PASS**, 31 checks passed, ``record`` among them. Both
+revisions of release 1.1 are therefore signed off at ``b9bcdbd``'s layouts,
+with the 52.0% utilization target met on both.

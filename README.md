@@ -15,9 +15,10 @@ routed base.
 
 ## Status
 
-**Release 1.1: the base is signed off; the band threshold revision's
-recorded sign-off and both release runs were still running when this was
-written.** It brings the standard-cell area down to the specification's 52%
+**Release 1.1 is signed off**: both revisions, laid out by `make signoff`
+from an empty `build/` at commit `b9bcdbd`, ended SIGNOFF PASS in their
+recorded sign-offs and in their release runs (`make release`), and the
+project's checks passed on the same databases. It brings the standard-cell area down to the specification's 52%
 utilization without changing RTL revision 5, the band threshold patch, the
 outline, the pins, the SRAM places, the grid, the modes or the constraints;
 only the flow's choices of tree, cells and repair changed (run record
@@ -44,21 +45,18 @@ only the flow's choices of tree, cells and repair changed (run record
   they resized, whatever its placement status, and stop on any overlap
   (`check_placement`).
 
-`make signoff` from an empty `build/` at `b9bcdbd` laid out both revisions
-(base GDS in 65 min, revision 31 min more): 796,661 um2 of placed cells on
-the base and 796,797 um2 on the revision, 51.79% of the core with the SRAMs
-on both (1.0: 859,719 um2, 54.2%). The tree fell from 90,818 to 41,864 um2
-and the hold buffers from 21,718 to 5,895 um2. The sign-off runs' timing
-reports give core_clk setup +0.185 ns at slow (1.0: +0.116), hold +0.099 ns
-at fast (1.0: +0.018), no pin over its slew or capacitance limit, and
-127.8 ps of clock slew at typical (1.0: 148.7). The base's recorded
-sign-off (`--record`) ended **SIGNOFF PASS** at `b9bcdbd`, DRC with the
-kit's extra rules included, and its scan flush, layout, pin and four-state
-checks passed on the same database; its workload power is 50.6 mW, of which
-the clock network 16.1 mW (1.0: 68.3 and 33.6 mW). The revision's recorded
-sign-off had passed every check that had ended (timing, electrical, LVS,
-frozen items among them) with its DRC still running, and the release runs
-(`make release`) had not ended.
+`make signoff` from an empty `build/` at `b9bcdbd` laid out both revisions,
+signed them off with `--record` and ran the project's checks in 3 h 37 min
+on this machine (base GDS in 65 min): 796,661 um2 of placed cells on the
+base and 796,797 um2 on the revision, 51.79% of the core with the SRAMs on
+both (1.0: 859,719 um2, 54.2%). The tree fell from 90,818 to 41,864 um2 and
+the hold buffers from 21,718 to 5,895 um2. Every margin of 1.0 is kept or
+widened: core_clk setup +0.185 ns at slow (1.0: +0.116), hold +0.099 ns at
+fast (1.0: +0.018), clock slew 127.2 ps at typical (1.0: 148.7). Workload
+power fell from 68.3 to 50.6 mW, the clock network's share from 33.6 to
+16.1 mW. The recorded runs' figures are in `runs/signoff.csv`; the release
+runs followed in the same checkout with that file, which is committed
+unchanged.
 
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
 made; a tag is not carried by every clone, so releases are named here by
@@ -83,8 +81,43 @@ both revisions for want of fill and are left to the chip (see Open below).
 
 ## Targets and results
 
-The table gives release 1.0. Release 1.1's first base, which does not pass,
-is in the table after it.
+Release 1.1: RTL revision 5 (commit `3fe3c39`) and the band threshold patch
+(`eco/rtl.patch`), laid out from an empty `build/` at commit `b9bcdbd` by
+`make signoff` (run record `runs/area_recovery.rst`). The base is variant
+`final`, the revision variant `eco`; figures from each one's recorded
+sign-off (`report.json`), the flow's report (`make report STAGE=6_final`),
+`scripts/cell_classes.tcl`, `make check-tree` and the project's checks. Setup
+and hold are at sign-off's slow, typical and fast corners with extracted
+parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty.
+
+| target | required | 1.0 base | 1.1 base | 1.1 band threshold revision | status |
+|---|---|---|---|---|---|
+| throughput, sustained workload | at most 22.8 cycles a block | 20.576 | 20.576 cycles a block (`workload` case) | 16.133 at threshold 4 | met |
+| function | traces equal to the model | met | `bench`, `gatesim` (24 runs), `equiv`, `rtl` pass | `bench`, `gatesim`, `equiv`, `rtl` pass | met |
+| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns | +0.185 ns at slow, 0 failing endpoints | +0.184 ns at slow | met |
+| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns | +1.306 ns at slow (`make report`) | +1.306 ns | met |
+| hold, every corner, both modes | slack at least 0 | +0.018 ns | +0.099 ns at fast | +0.101 ns at fast | met |
+| fetch loop | positive slack at slow | +0.242 ns, +1.541 ns | +0.338 ns to registers, +2.198 ns to the window SRAM addresses (`make report`) | +0.222 ns, +1.354 ns | met |
+| utilization | 52% | 54.2% | 51.79% (cells 796,661 um2, SRAMs 570,676 um2) | 51.79% (cells 796,797 um2) | met |
+| slew, capacitance, fanout | within Liberty and the SDC | met | 0 pins over; worst slew 0.542 ns at an SRAM `A_DIN` (at most 0.595), capacitance 278.4 fF of 300, fanout 8 of 8 | as the base | met |
+| clock slew | at most 150 ps at typical | 148.7 ps | 127.2 ps | 127.2 ps | met |
+| clock tree | | 2,175 buffers, 90,818 um2 | 2,204 buffers and dummy loads, 41,864 um2, 14 levels, tree fanout at most 8 | unchanged but for the spares' renames (`frozen`) | |
+| static IR drop | at most 3% per rail | 0.23% | 0.19% (2.25 mV) | 0.19% | met |
+| DRC | clean, every rule group | 0 | 0 markers in every deck, with the kit's extra rules; density left to the chip (below) | 0 | met but density |
+| LVS, antennas | clean | clean | clean | clean | met |
+| scan | eight `core_clk` chains and one `mem_clk` chain | flushed | flushed (`SCAN FLUSH PASS`) | flushed | met |
+| layout, pins, four-state | project checks | passed | `LAYOUT CHECK PASS` (utilization bound 52.0%), pins 540 of 540, `XCHECK PASS` | layout PARTIAL (spare cells not judged on a revision), pins, `ECO CHECK PASS`, `XCHECK PASS` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | met | 100% lines, 99.6% branches; 28 of 30 (93.3%) and 17 of 20 (85%) | coverage as the base; 28 of 30 and 17 of 20, of which 93.3% and 80.0% by the design's own bench alone | met |
+| ECO disturbance | cells added plus moved at most 400 | 26 | not applicable | 21 (`eco_cells_touched`: 10 added, 11 moved) | met |
+| power | reported | 68.3 mW, clock network 33.6 mW | 50.6 mW, clock network 16.1 mW | 49.3 mW, clock network 15.9 mW (1.0: 66.9 mW) | reported |
+| sign-off | SIGNOFF PASS | PASS | PASS with `--record` and with `--release` | PASS with `--record` and with `--release` | met |
+
+The earlier 1.1 bases each missed a limit: `3e7b29e` (51.5%) the
+capacitance and fanout limits, `d5d7576` (51.8%) the slew limit on one net,
+and `8fd7742` (51.79%) placement legality and DRC at one resized flop
+(`runs/area_recovery.rst`).
+
+Release 1.0, as released:
 
 Figures come from RTL revision 5 (commit `3fe3c39`), laid out from an empty
 `build/` at commit `95d4775` by `make signoff` (then the base alone) and
@@ -122,52 +155,22 @@ uncertainty.
 | ECO disturbance | cells added plus moved at most 400 | not applicable | 26 (`eco_cells_touched`: 14 added, 12 moved); `scripts/check_eco.tcl`, which counts each renamed spare as added, finds 19 and 12, a difference not traced cell by cell | met |
 | power | reported | 68.3 mW on the workload | 66.9 mW on the workload at threshold 4 | reported |
 
-Release 1.1 at `b9bcdbd`, laid out from an empty `build/` by `make
-signoff` (base variant `final`, revision variant `eco`): figures from the
-base's recorded sign-off and the timing reports of the revision's running
-one, the flow's report (`make
-report STAGE=6_final`), `scripts/cell_classes.tcl` and `make check-tree`
-(run record `runs/area_recovery.rst`).
-
-| target | required | 1.0 base (sign-off) | 1.1 base | 1.1 band threshold revision | status |
-|---|---|---|---|---|---|
-| utilization | 52% | 54.2% | 51.79% (cells 796,661 um2) | 51.79% (cells 796,797 um2) | met |
-| core_clk setup, 133 MHz | slack at least 0 | +0.116 ns at slow | +0.185 ns at slow | +0.184 ns at slow | met |
-| mem_clk setup, 150 MHz | slack at least 0 | +1.296 ns (flow report) | +1.306 ns (flow report) | +1.306 ns (flow report) | met |
-| hold, every corner, both modes | slack at least 0 | +0.018 ns at fast | +0.099 ns at fast | +0.101 ns at fast | met |
-| fetch loop | positive slack at slow | +0.242 ns to registers, +1.541 ns to the window SRAM addresses | +0.338 ns, +2.198 ns (flow report) | +0.222 ns, +1.354 ns (flow report) | met |
-| clock slew | at most 150 ps at typical | 148.7 ps | 127.8 ps | 127.8 ps | met |
-| slew, capacitance, fanout | within Liberty and the SDC | 0 pins over | 0 pins over in the timing reports; `electrical` passes | 0 pins over; `electrical` passes | met |
-| clock tree | | 2,175 buffers, 90,818 um2, 15 levels | 2,204 buffers and dummy loads, 41,864 um2, 14 levels | as the base | |
-| sign-off verdict | SIGNOFF PASS with `--record` | PASS | PASS | running | base met |
-| power, workload | reported | 68.3 mW, clock network 33.6 mW | 50.6 mW, clock network 16.1 mW | not ended | reported |
-
-The earlier 1.1 bases missed a limit each: `3e7b29e` (51.5%) the
-capacitance and fanout limits, `d5d7576` (51.8%) the slew limit on one net,
-and `8fd7742` (51.79%) placement legality and DRC at one resized flop
-(`runs/area_recovery.rst`).
-
 ## What is closed and what is open
 
-Closed in release 1.0, on the base: function, bench, model, coverage,
-mutants, gate-level simulation, equivalence, LVS, DRC in the rules that
-sign-off runs (density open, below), crossings, constraints, setup and hold
-at every corner in both modes, slew, capacitance and fanout, clock slew, the
-fetch loop, placement, macros, the grid and IR drop, routing, antennas and
-parasitics, with the scan flush, the layout and pin checks and the
-four-state check on the same database.
+Closed in release 1.1 (and in 1.0 but for utilization), on both
+revisions: function, bench, model, coverage, mutants, gate-level
+simulation, equivalence, LVS, DRC in the rules that sign-off runs (density
+open, below), crossings, constraints, setup and hold at every corner in both
+modes, slew, capacitance and fanout, clock slew, the fetch loop, placement,
+macros, the grid and IR drop, routing, antennas and parasitics, utilization
+at most 52.0%, the revision's frozen items and disturbance, with the scan
+flush, the layout, pin, revision and four-state checks on the same
+databases.
 
 Open:
 
-- **Release 1.1 sign-off**: the base at `b9bcdbd` passed its recorded
-  sign-off and project checks; the revision's recorded sign-off and both
-  release runs had not ended when this was written, and until they pass,
-  release 1.1 is not signed off. A recorded sign-off's DRC with the kit's extra
-  rules takes hours (one deck on one core; 14,827 s for 1.0's base on an
-  earlier machine).
-- **Utilization** is 54.2% in release 1.0 against the 52% target, since
-  revision 5 added 1,068 flops in the outline that the limits hold; its base
-  now fails the layout check's 52.0% bound. Release 1.1's layouts are at
+- **Utilization of release 1.0** is 54.2% against the 52% target, and its
+  base fails the layout check's 52.0% bound; release 1.1 replaces it at
   51.79%.
 - The path from `u_band_sizer.b_column` to
   `u_fetch_ctrl.tags[16].match_loaded`, where an `sg13g2_nor4_2` drives
@@ -177,7 +180,8 @@ Open:
   `u_band_sizer.b_column[1]` to `u_fetch_ctrl.tags[28].match_loaded`.
 - 4,869 buffers from timing-driven placement (40,617 um2) sat on paths with
   at least 1 ns of setup slack on the `3e7b29e` base and were kept
-  (`runs/area_recovery.rst`).
+  (`runs/area_recovery.rst`); the `b9bcdbd` base holds 5,661 of them
+  (49,473 um2), not binned by slack.
 - **DRC density**: the sign-off configurations leave the kit's density
   rules out (the command's `[decks] density`, off for a block by default).
   `make density` runs them apart on either revision, and both fail 13 of
@@ -193,10 +197,10 @@ Open:
   stops a script on an overlap is shown by `make legal-probe` on a finished
   database (an overlap planted by moving one cell), not by a round.
 - The ECO stage's two start-up crashes in earlier runs were not traced to a
-  cause. The revision's cells added by the sign-off command (14) and by
-  `scripts/check_eco.tcl` (19, which counts each of the three renamed
-  spares as added) differ by five, which were not traced cell by cell
-  (`runs/closing_rev5.rst`).
+  cause. The revision's cells added by the sign-off command and by
+  `scripts/check_eco.tcl` (which counts each of the three renamed spares as
+  added) differ: 14 and 19 in release 1.0 (`runs/closing_rev5.rst`), 10 and
+  11 in release 1.1; the differences were not traced cell by cell.
 
 ## Tools you need
 
@@ -238,6 +242,12 @@ one before):
   with fill and GDS 22 min); 2 h 05 min at `8fd7742` on the earlier machine;
 - the revision's layout at `b9bcdbd`: 31 min (two routed-database rounds and
   `make check-tree`), beside the base's sign-off;
+- the recorded sign-offs at `b9bcdbd`: base 1 h 56 min (DRC 6,947 s),
+  revision 1 h 57 min (DRC 7,008 s), each set by one deck of the kit's
+  extra DRC rules on one core; the whole `make signoff`, with the project's
+  checks and the views, 3 h 37 min;
+- the release runs at `b9bcdbd` (`--release` leaves the extra DRC rules
+  out above 10,000 cells): base 11 min, revision 14 min;
 - the base's recorded sign-off of release 1.0, earlier machine: 14,827 s of
   DRC, of which one deck of the kit's extra rules took 13,877 s on one core.
 

@@ -349,4 +349,6 @@ check stands in front of sign-off and does not replace it. Its slew reads
 it stands it fails on the bases of release 1.1 at ``9b2efca`` (a buf_4 leaf
 at 180.5 ps) and ``3e7b29e`` (three gated tree roots driving 16 and 32
 leaves; the fanout part was added after that base was built), and passes on
-release 1.0's base and revision (``runs/area_recovery.rst``).
+release 1.0's base and revision and on both revisions of release 1.1 at
+``b9bcdbd`` (worst sink slew 127.8 ps against sign-off's 127.2 ps, tree
+fanout at most 8; ``runs/area_recovery.rst``).

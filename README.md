@@ -58,6 +58,12 @@ power fell from 68.3 to 50.6 mW, the clock network's share from 33.6 to
 runs followed in the same checkout with that file, which is committed
 unchanged.
 
+Release 1.1 is commit `89a4ce2`: the flow and design files of `b9bcdbd`,
+where the layouts were made, with the recorded `runs/signoff.csv`, the run
+records and documents, and `make legal-probe`, none of which the layout
+reads. `.ci/run` passed at that commit from a fresh clone with an empty
+HOME. `make signoff` in a checkout of `89a4ce2` rebuilds it.
+
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was
 made; a tag is not carried by every clone, so releases are named here by
 commit.) Both revisions of 1.0 are **signed off**. Each has a sign-off with

@@ -60,8 +60,8 @@ unchanged.
 
 Release 1.1 is commit `89a4ce2`: the flow and design files of `b9bcdbd`,
 where the layouts were made, with the recorded `runs/signoff.csv`, the run
-records and documents, and `make legal-probe`, none of which the layout
-reads. `.ci/run` passed at that commit from a fresh clone with an empty
+records and documents, and the `legal-probe` target with its script, which
+no layout or sign-off target uses. `.ci/run` passed at that commit from a fresh clone with an empty
 HOME. `make signoff` in a checkout of `89a4ce2` rebuilds it.
 
 **Release 1.0** is commit `b18347e`. (It was tagged `v1.0` where it was

@@ -190,12 +190,13 @@ Open:
   (49,473 um2), not binned by slack.
 - **DRC density**: the sign-off configurations leave the kit's density
   rules out (the command's `[decks] density`, off for a block by default).
-  `make density` runs them apart on either revision, and both fail 13 of
-  them: the GDS has no fill, every metal layer is at its routing density
+  `make density` runs them apart on either revision. Both revisions of
+  release 1.0 fail 13 of them, and so does release 1.1's base at `b9bcdbd`
+  (the same 13 rules, 854 s; its revision was not run): the GDS has no fill, every metal layer is at its routing density
   (Metal2 13.8% against at least 35%), and Activ is at 29.8% against at
   least 35% with only 8.5% of the die outside cells, where the command
-  allows fill. The chip's fill has to meet these rules
-  (`runs/density_probe.rst`).
+  allows fill (figures of release 1.0). The chip's fill has to meet these
+  rules (`runs/density_probe.rst`).
 - The SRAM macros are black boxes in DRC and LVS.
 - `check_placement` in the routed-database rounds and the legalization of
   resized `FIRM` cells were first run in the `b9bcdbd` layout, where one

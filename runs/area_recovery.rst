@@ -1259,5 +1259,5 @@ with the 52.0% utilization target met on both.
 ``make density DENSITY_OF=anguilla_occ`` (the kit's density rules, apart
 from sign-off as in ``runs/density_probe.rst``) on this base's GDS, 854 s:
 13 of 16 items fail, the same density rules as on release 1.0 (``AFil.g``;
-``M1.j`` to ``M5.j`` and ``TM1.c``; ``M1Fil.h`` to ``M5Fil.h``), for want of
+``M1.j`` to ``M5.j``, ``TM1.c`` and ``TM2.c``; ``M1Fil.h`` to ``M5Fil.h``), for want of
 fill. The revision's GDS was not run.

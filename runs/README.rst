@@ -126,7 +126,7 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - 0 ns
      - +0.099 ns base, +0.101 ns revision at fast (sign-off reports)
      - 0 at global route
-     - ``8fd7742``: one overlap (Act.b, Cnt.b, M1.b); ``b9bcdbd``: front, back, wells and ended extra decks clean, verdicts running
+     - ``8fd7742``: one overlap (Act.b, Cnt.b, M1.b); ``b9bcdbd``: 0 in every deck with the extra rules on both revisions, both SIGNOFF PASS recorded and at release (density apart: 13 rules fail, no fill)
      - ``b9bcdbd`` base 796,661 um2, revision 796,797 um2 (51.79% both)
      - buf_4 leaves and buf_8 trunk, buffered every 150 um; hold margin 0.02 ns; two routed-database rounds on the base that also buffer slew nets and legalize resized cells; check-tree before sign-off
 

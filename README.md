@@ -18,8 +18,10 @@ routed base.
 **Release 1.1 is signed off**: both revisions, laid out by `make signoff`
 from an empty `build/` at commit `b9bcdbd`, ended SIGNOFF PASS in their
 recorded sign-offs and in their release runs (`make release`), and the
-project's checks passed on the same databases. It brings the standard-cell area down to the specification's 52%
-utilization without changing RTL revision 5, the band threshold patch, the
+project's checks passed on the same databases, with the kit's density
+rules left to the chip's fill (see Open below). Release 1.1 brings the
+standard-cell area down to the specification's 52% utilization without
+changing RTL revision 5, the band threshold patch, the
 outline, the pins, the SRAM places, the grid, the modes or the constraints;
 only the flow's choices of tree, cells and repair changed (run record
 `runs/area_recovery.rst`):

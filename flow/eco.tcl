@@ -39,7 +39,17 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the hand edits, if any
-remove_fillers
+# A metal-only round (ECO_METAL_ONLY = 1) keeps every cell of its source,
+# fill included, with its master, place and orientation, so it neither
+# removes nor adds fill, repairs nothing and legalizes nothing.
+set ::eco_metal_only [env_var_equals ECO_METAL_ONLY 1]
+set before_ids {}
+foreach inst [$block getInsts] {
+    dict set before_ids [$inst getId] [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+if {!$::eco_metal_only} {
+    remove_fillers
+}
 global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_EDITS]} {
     puts "eco: applying $::env(ECO_EDITS)"
@@ -310,13 +320,17 @@ if {$::eco_resize} {
 # Repair setup by sizing on the extracted wires
 # Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's
 # nets would be timed without wires until the reroute.
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
+if {!$::eco_metal_only} {
+    repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
+}
 
 # Repair hold on the extracted fast corner
 # A hold buffer splits a routed net, and both halves are rerouted below with
 # the other touched nets. The margin is ECO_HOLD_MARGIN (0.1 ns), since an
 # SRAM address pin came out 1.6 ps short after the reroute with 0.05 ns.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {!$::eco_metal_only} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Legalize
 # On a revision every cell that is where it was, with the same master, is
@@ -351,7 +365,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $eco_firm] resized FIRM cells legalized"
-detailed_placement
+if {!$::eco_metal_only} {
+    detailed_placement
+}
 foreach inst $eco_locked {
     $inst setPlacementStatus PLACED
 }
@@ -461,7 +477,10 @@ set start [clock seconds]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s with [detailed_route_num_drvs] violations"
-for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+# A metal-only round mends antennas by the router's layer changes alone,
+# since a diode would be a new cell.
+set antenna_args [expr {$::eco_metal_only ? "-jumper_only" : ""}]
+for {set round 1} {$round <= 3 && [repair_antennas {*}$antenna_args]} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
     puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
 }
@@ -473,7 +492,9 @@ check_antennas
 # Fill and connect the supplies
 # The spare gates are dont_touch, which global_connect skips, so they are
 # released for the connection and kept again after it.
-filler_placement $::env(FILL_CELLS)
+if {!$::eco_metal_only} {
+    filler_placement $::env(FILL_CELLS)
+}
 set kept {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -484,6 +505,37 @@ foreach inst [$block getInsts] {
 global_connect
 foreach inst $kept {
     $inst setDoNotTouch 1
+}
+
+# Check that a metal-only round kept every cell
+# A cell may only be renamed in place (a spare flop that takes a register's
+# name), which keeps its database id.
+if {$::eco_metal_only} {
+    set renamed 0
+    set changed {}
+    foreach inst [$block getInsts] {
+        set id [$inst getId]
+        if {![dict exists $before_ids $id]} {
+            lappend changed "[$inst getName] added"
+            continue
+        }
+        lassign [dict get $before_ids $id] name master location orient
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend changed "[$inst getName] changed from $master at $location $orient"
+        }
+        if {[$inst getName] ne $name} {
+            incr renamed
+            puts "eco: $name renamed [$inst getName]"
+        }
+        dict unset before_ids $id
+    }
+    dict for {id entry} $before_ids {
+        lappend changed "[lindex $entry 0] removed"
+    }
+    if {[llength $changed]} {
+        error "eco: a metal-only round changed [llength $changed] cells: [lrange $changed 0 19]"
+    }
+    puts "eco: every cell kept its master, place and orientation, $renamed renamed"
 }
 
 # Write the routed database for the finishing steps

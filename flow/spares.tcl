@@ -78,9 +78,10 @@ proc spare_free_rects {} {
 
 # Return the candidate cluster points
 # Each free rectangle gets the fewest grid cells whose half width plus half
-# height is within half the reach, with a point at each cell's centre. The
-# fine grid gives the choice below points near the fences and SRAM edges.
-proc spare_candidates {reach} {
+# height is within a fraction of the reach, with a point at each cell's
+# centre. The fine grid gives the choice below points near the fences and SRAM
+# edges.
+proc spare_candidates {reach fraction} {
     set points {}
     foreach rect [spare_free_rects] {
         lassign $rect x0 y0 x1 y1
@@ -89,7 +90,7 @@ proc spare_candidates {reach} {
         set best {}
         for {set nx 1} {$nx <= 40} {incr nx} {
             for {set ny 1} {$ny <= 10} {incr ny} {
-                if {($width / double($nx) + $height / double($ny)) / 2.0 <= $reach / 2.0
+                if {($width / double($nx) + $height / double($ny)) / 2.0 <= $reach * $fraction
                         && ($best eq {} || $nx * $ny < [lindex $best 0])} {
                     set best [list [expr {$nx * $ny}] $nx $ny]
                 }
@@ -136,11 +137,25 @@ proc spare_targets {} {
 # Choose the cluster points
 # The candidate that reaches the most registers and pins not yet reached is
 # taken until all are reached, and a taken point whose targets all have
-# another taken point within the reach is then dropped.
+# another taken point within the reach is then dropped. The greedy choice
+# depends on the grid: on release 1.1's placement, grids of a half to a fifth
+# of the reach gave 37 to 46 clusters, so the smallest of eight is kept.
 proc spare_points {} {
-    set reach [to_dbu $::spare_reach_placed]
-    set points [spare_candidates $reach]
     set targets [spare_targets]
+    set best {}
+    foreach fraction {0.5 0.45 0.4 0.35 0.3333 0.3 0.25 0.2} {
+        set points [spare_cover $targets $fraction]
+        if {$best eq {} || [llength $points] < [llength $best]} {
+            set best $points
+        }
+    }
+    puts "spares: [llength $best] cluster points reach [llength $targets] registers and SRAM pins within $::spare_reach_placed um"
+    return $best
+}
+
+proc spare_cover {targets fraction} {
+    set reach [to_dbu $::spare_reach_placed]
+    set points [spare_candidates $reach $fraction]
     set reached [lrepeat [llength $points] {}]
     for {set t 0} {$t < [llength $targets]} {incr t} {
         lassign [lindex $targets $t] tx ty
@@ -210,11 +225,28 @@ proc spare_points {} {
     foreach p [lsort -integer $final] {
         lappend result [lindex $points $p]
     }
-    puts "spares: [llength $result] of [llength $points] candidate points reach [llength $targets] registers and SRAM pins within $::spare_reach_placed um"
+    puts "spares: grid of $fraction of the reach, [llength $result] of [llength $points] candidate points"
     return $result
 }
 
-# Return the registers with a free clock and a driven reset
+# Tell whether a reset net comes from a port through buffers alone
+# The reset synchronizers' own flops take the raw reset, which no other
+# register may share.
+proc spare_raw_reset {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Return the registers with a free clock and a synchronized reset
 proc spare_neighbours {} {
     set gated {}
     set found {}
@@ -231,6 +263,9 @@ proc spare_neighbours {} {
         if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
+        if {[spare_raw_reset $reset]} {
+            continue
+        }
         set clock_net [[$clock getNet] getName]
         if {![dict exists $gated $clock_net]} {
             dict set gated $clock_net [behind_clock_gate $clock]
@@ -240,7 +275,7 @@ proc spare_neighbours {} {
         }
     }
     if {![llength $found]} {
-        error "spares: no register with a free clock and a driven reset"
+        error "spares: no register with a free clock and a synchronized reset"
     }
     return $found
 }

@@ -2,14 +2,14 @@
 
 # Let each tie cell drive up to eight nearby pins
 # Synthesis gives every constant pin its own tie cell, mostly the reset pins
-# of flops that need none. Pins are grouped by a 120 um grid, taken in rows of
+# of flops that need none. Pins are grouped by a 200 um grid, taken in rows of
 # 20 um that alternate in direction, and cut into groups of eight, so that
 # only the last group of a bin is short. The tie cell nearest each group's
 # centre keeps the group. With a 40 um grid, 632 of the b9bcdbd base's 1,070 tie
 # cells drove fewer than eight pins.
 proc share_tie_cells {} {
     set block [ord::get_db_block]
-    set bin [to_dbu 120]
+    set bin [to_dbu 200]
     set band [to_dbu 20]
     set kept 0
     set removed 0

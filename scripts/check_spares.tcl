@@ -414,6 +414,9 @@ section "spare flops" {
             if {$reset_driver eq "NULL" || [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]]} {
                 lappend notes "RESET_B undriven"
                 set ok 0
+            } elseif {[lindex [input_port [$inst findITerm RESET_B]] 0] ne ""} {
+                lappend notes "RESET_B on the raw reset [lindex [input_port [$inst findITerm RESET_B]] 0]"
+                set ok 0
             } else {
                 lappend notes "RESET_B on [$reset getName]"
             }
@@ -465,7 +468,7 @@ section "spare flops" {
     }
 
     result [expr {$wired == $flops}] \
-        "spare flop inputs: $wired of $flops with D tied, RESET_B driven and SCE on scan_en"
+        "spare flop inputs: $wired of $flops with D tied, RESET_B on a synchronized reset and SCE on scan_en"
     result [expr {$chained == $flops}] \
         "spare flop scan chains: $chained of $flops with SCD from a flop or scan input and Q to a scan data input or scan output"
     if {$tree_cells} {

@@ -236,6 +236,53 @@ proc eco_reach {iterm {depth 1000000}} {
     return [dict keys $flops]
 }
 
+# Move every decision use of the band class onto the gated class
+# The class stays where it is data: where a sink reaches only bit 17 of a
+# result header (the class that the result reports) or the D register's own
+# hold path. A sink whose gates within three levels reach no such register is
+# a decision use and takes the gated class. Buffers and inverters are
+# followed, with a copy on the gated side, and a gate that feeds both kinds
+# of sink is copied, the copy taking the gated class and the decision sinks.
+proc eco_data_only {reached} {
+    if {![llength $reached]} {
+        return 0
+    }
+    foreach name $reached {
+        if {![eco_data_flop $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_data_flop {name} {
+    return [expr {[regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] || [regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]}]
+}
+
+proc eco_kind {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+        return keep
+    }
+    if {[eco_data_only [eco_reach $iterm]]} {
+        return keep
+    }
+    set near 0
+    foreach name [eco_reach $iterm 3] {
+        if {[eco_data_flop $name]} {
+            set near 1
+        }
+    }
+    if {!$near} {
+        return move
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        return descend
+    }
+    return split
+}
+
 # Find the packet load of the configuration register
 # Each bit of occ_config is a21oi(~q, load_n, nor2(payload, load_n)), so the
 # net shared by A2 and the NOR below B1 is the inverted load. A differently
@@ -309,60 +356,95 @@ for {set bit 0} {$bit < 3} {incr bit} {
 lassign $threshold t0 t1 t2
 lassign $width w0 w1 w2 w3 w4 w5
 
+# Find where the gated class goes
+# The AND that gates the class stands at the decision use of the class with
+# the least setup slack.
+set class [eco_root [eco_net {d_class\[1\]}]]
+set critical NULL
+set critical_slack {}
+foreach iterm [$class getITerms] {
+    if {![$iterm isInputSignal] || [eco_kind $iterm] eq "keep"} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq ""} {
+        eco_fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_max]
+    if {$critical eq "NULL" || $slack < $critical_slack} {
+        set critical $iterm
+        set critical_slack $slack
+    }
+}
+if {$critical eq "NULL"} {
+    eco_fail "no decision use of d_class\\[1\\] found"
+}
+lassign [eco_centre [$critical getInst]] ax ay
+puts [format "band threshold: the decision use of the class with the least slack is %s/%s, %.3f ns, at (%.1f, %.1f)" \
+    [[$critical getInst] getName] [[$critical getMTerm] getName] $critical_slack [to_um $ax] [to_um $ay]]
+
 # Compare the band width with the threshold
-# narrow = width[5:3] == 0 and width[2:0] < threshold, taken bit by bit
-# from the top with a multiplexer on each differing bit. The gates on the
-# width's path are taken first, so that they get the nearest spares.
+# narrow = width[5:3] == 0 and width[2:0] < threshold, and the gated class
+# is class & ~narrow. Bit by bit from the bottom: below_0 = ~w0 & t0 (an
+# AOI with both AND inputs on w0), below_1 = majority(~w1, t1, below_0) as
+# two NANDs and an OAI, and bit 2 selects t2 where it differs from w2. The
+# band test and the class meet in one OAI beside the gated class's sinks:
+# ~gated = ~((w3 | ~(~(w4 | w5) & below)) & class). Everything but that OAI
+# and its inverter comes from the one cluster nearest the width registers,
+# so the chain has a single long wire. Two earlier layouts took a
+# multiplexer and an XOR for bit 1 (-0.217 ns at the fetch tags), or an
+# inverter and a NOR for the high bits (-0.028 ns), from a cluster 128 um
+# away and back.
+set cell [eco_take sg13g2_inv_1 $wx $wy "inverted threshold bit 0"]
+eco_connect $cell A $t0
+set threshold_0_n [eco_output $cell Y eco_threshold_0_n]
+
+set cell [eco_take sg13g2_a21oi_1 $wx $wy "compare of bit 0"]
+eco_connect $cell A1 $w0
+eco_connect $cell A2 $w0
+eco_connect $cell B1 $threshold_0_n
+set below_0 [eco_output $cell Y eco_below_0]
+
+set cell [eco_take sg13g2_inv_1 $wx $wy "inverted width bit 1"]
+eco_connect $cell A $w1
+set width_1_n [eco_output $cell Y eco_width_1_n]
+
+set cell [eco_take sg13g2_o21ai_1 $wx $wy "compare of bit 1, carry term"]
+eco_connect $cell A1 $width_1_n
+eco_connect $cell A2 $t1
+eco_connect $cell B1 $below_0
+set carry_1_n [eco_output $cell Y eco_carry_1_n]
+
+set cell [eco_take sg13g2_nand2_1 $wx $wy "compare of bit 1, own term"]
+eco_connect $cell A $width_1_n
+eco_connect $cell B $t1
+set own_1_n [eco_output $cell Y eco_own_1_n]
+
+set cell [eco_take sg13g2_nand2_1 $wx $wy "compare of bit 1"]
+eco_connect $cell A $carry_1_n
+eco_connect $cell B $own_1_n
+set below_1 [eco_output $cell Y eco_below_1]
+
 set cell [eco_take sg13g2_xor2_1 $wx $wy "width bit 2 against threshold"]
 eco_connect $cell A $w2
 eco_connect $cell B $t2
 set differ_2 [eco_output $cell X eco_differ_2]
 
-set below_mux [eco_take sg13g2_mux2_1 $wx $wy "compare of bit 2"]
-set below [eco_output $below_mux X eco_below]
-eco_connect $below_mux A1 $t2
-eco_connect $below_mux S $differ_2
-
-set cell [eco_take sg13g2_nand2_2 $wx $wy "wide band"]
-eco_connect $cell B $below
-set wide_gate $cell
-set wide [eco_output $cell Y eco_wide]
-
-set cell [eco_take sg13g2_xor2_1 $wx $wy "width bit 1 against threshold"]
-eco_connect $cell A $w1
-eco_connect $cell B $t1
-set differ_1 [eco_output $cell X eco_differ_1]
-
-set cell [eco_take sg13g2_mux2_1 $wx $wy "compare of bit 1"]
-eco_connect $cell A1 $t1
-eco_connect $cell S $differ_1
-set below_1 [eco_output $cell X eco_below_1]
-eco_connect $below_mux A0 $below_1
-set below_1_mux $cell
-
-set cell [eco_take sg13g2_nor2_1 $wx $wy "compare of bit 0"]
-eco_connect $cell A $w0
-set below_0 [eco_output $cell Y eco_below_0]
-eco_connect $below_1_mux A0 $below_0
-set below_0_gate $cell
-
-set cell [eco_take sg13g2_inv_1 $wx $wy "inverted threshold bit 0"]
-eco_connect $cell A $t0
-eco_connect $below_0_gate B [eco_output $cell Y eco_threshold_0_n]
+set cell [eco_take sg13g2_mux2_1 $wx $wy "compare of bit 2"]
+eco_connect $cell A0 $below_1
+eco_connect $cell A1 $t2
+eco_connect $cell S $differ_2
+set below [eco_output $cell X eco_below]
 
 set cell [eco_take sg13g2_nor2_1 $wx $wy "width bits 4 and 5"]
 eco_connect $cell A $w4
 eco_connect $cell B $w5
 set high_45_n [eco_output $cell Y eco_high_45_n]
 
-set cell [eco_take sg13g2_inv_1 $wx $wy "width bits 4 and 5"]
+set cell [eco_take sg13g2_nand2_2 $wx $wy "band test of bits 4 and 5 and the compare"]
 eco_connect $cell A $high_45_n
-set high_45 [eco_output $cell Y eco_high_45]
-
-set cell [eco_take sg13g2_nor2_1 $wx $wy "width bits 3 to 5"]
-eco_connect $cell A $w3
-eco_connect $cell B $high_45
-eco_connect $wide_gate A [eco_output $cell Y eco_high_zero]
+eco_connect $cell B $below
+set wide_45 [eco_output $cell Y eco_wide_45]
 
 # Load the threshold register
 set payload {}
@@ -379,53 +461,6 @@ for {set bit 0} {$bit < 3} {incr bit} {
     eco_connect $select A1 [lindex $threshold $bit]
     eco_connect $select S $load_far
     eco_connect $flop D [eco_output $select X eco_band_threshold_next_$bit]
-}
-
-# Move every decision use of the band class onto the gated class
-# The class stays where it is data: where a sink reaches only bit 17 of a
-# result header (the class that the result reports) or the D register's own
-# hold path. A sink whose gates within three levels reach no such register is
-# a decision use and takes the gated class. Buffers and inverters are
-# followed, with a copy on the gated side, and a gate that feeds both kinds
-# of sink is copied, the copy taking the gated class and the decision sinks.
-proc eco_data_only {reached} {
-    if {![llength $reached]} {
-        return 0
-    }
-    foreach name $reached {
-        if {![eco_data_flop $name]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc eco_data_flop {name} {
-    return [expr {[regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] || [regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]}]
-}
-
-proc eco_kind {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-        return keep
-    }
-    if {[eco_data_only [eco_reach $iterm]]} {
-        return keep
-    }
-    set near 0
-    foreach name [eco_reach $iterm 3] {
-        if {[eco_data_flop $name]} {
-            set near 1
-        }
-    }
-    if {!$near} {
-        return move
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        return descend
-    }
-    return split
 }
 
 proc eco_output_of {inst} {
@@ -510,25 +545,20 @@ proc eco_split_net {old new gate} {
 }
 
 # Gate the band class with the compare
-# The AND is taken beside the decision uses of the class, found first.
-set class [eco_root [eco_net {d_class\[1\]}]]
-set decision {}
-foreach iterm [$class getITerms] {
-    if {[$iterm isInputSignal] && [eco_kind $iterm] ne "keep"} {
-        lappend decision [$iterm getInst]
-    }
-}
-lassign [eco_mean $decision] cx cy
-puts [format "band threshold: %d decision uses of the class centred at (%.1f, %.1f)" [llength $decision] [to_um $cx] [to_um $cy]]
-set cell [eco_take sg13g2_and2_1 $cx $cy "gated band class"]
-eco_connect $cell A $class
-eco_connect $cell B $wide
-set band_block [eco_output $cell X eco_band_block]
+set cell [eco_take sg13g2_o21ai_1 $ax $ay "gated band class, inverted"]
+eco_connect $cell A1 $w3
+eco_connect $cell A2 $wide_45
+eco_connect $cell B1 $class
+set band_block_n [eco_output $cell Y eco_band_block_n]
+
+set cell [eco_take sg13g2_inv_1 $ax $ay "gated band class"]
+eco_connect $cell A $band_block_n
+set band_block [eco_output $cell Y eco_band_block]
 
 set ::eco_moved 0
 set ::eco_kept 0
 set ::eco_copies 0
-eco_split_net $class $band_block $cell
+eco_split_net $class $band_block [[eco_driver $band_block_n] getInst]
 if {$::eco_moved + $::eco_copies == 0} {
     eco_fail "no decision use of d_class\\[1\\] found"
 }

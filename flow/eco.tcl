@@ -64,6 +64,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 # tightened limits below, a second round on the revision resized 28 drivers
 # and buffered 29 nets of the base, and moved clock buffers in legalizing.
 set ::eco_revision [expr {[env_var_equals ECO_REPAIR 0] || [env_var_equals ECO_REPAIR timing]}]
+
+# Clock pin slew limit at the slow corner
+# 190 ps kept sign-off's 150 ps at typical on release 1.1, but on the first
+# two bases with the spare clusters clock pins came out at 150.7 and
+# 165.6 ps at typical, so the base's rounds hold 175 ps.
+set ::eco_clock_slew 0.175
 if {!$::eco_revision} {
     # Move far register sinks from branch nets onto leaves
     # The tree builder hangs a few registers straight on a branch buffer, up to
@@ -111,7 +117,7 @@ if {!$::eco_revision} {
             }
             if {[behind_clock_gate $iterm]} {
                 set clock_pin [get_pins "[$inst getName]/CLK"]
-                if {[get_property $clock_pin slew_max] > 0.19} {
+                if {[get_property $clock_pin slew_max] > $::eco_clock_slew} {
                     dict lappend gated_far [$net getName] $iterm
                 }
                 continue
@@ -153,7 +159,7 @@ if {!$::eco_revision} {
 
     # Buffer the far registers behind a clock gate
     # A gated tree has no other leaf of its own nearby, so a register over
-    # 100 um from its buffer whose clock slew is over 190 ps at the slow corner
+    # 100 um from its buffer whose clock slew is over the limit at the slow corner
     # (the sizing limit below, which kept sign-off's 150 ps at typical) gets a
     # clock buffer of its own beside it. Taken by distance alone (over 190 um),
     # the step buffered 64 groups in the ring and the hold repair and reroute
@@ -195,8 +201,8 @@ if {$::eco_resize} {
     # single-strength drivers over the limits. repair_design on the extracted
     # wires placed its new buffers badly, so drivers are only resized here, which
     # keeps every wire and its extraction. A clock pin counts as over above
-    # 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
-    set_max_transition 0.19 -clock_path [all_clocks]
+    # the clock limit above.
+    set_max_transition $::eco_clock_slew -clock_path [all_clocks]
     set_max_transition 2.25 [current_design]
     set_max_capacitance 0.27 [current_design]
     set ::eco_macro_slew [expr {0.9 * 0.5952}]
@@ -477,17 +483,114 @@ set start [clock seconds]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s with [detailed_route_num_drvs] violations"
-# A metal-only round mends antennas by the router's layer changes alone,
-# since a diode would be a new cell.
-set antenna_args [expr {$::eco_metal_only ? "-jumper_only" : ""}]
-for {set round 1} {$round <= 3 && [repair_antennas {*}$antenna_args]} {incr round} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-    puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
+
+# Return the pins over the antenna rules, by net
+proc eco_antenna_pins {report} {
+    check_antennas -report_file $report
+    set pins {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        regexp {^Net: (\S+)} $line -> net
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match *VIOLATED* $line] && ![dict exists $pins $net $pin]} {
+            dict set pins $net $pin 1
+        }
+    }
+    close $file
+    return $pins
+}
+
+# Take the free spare diode nearest a pin onto its net
+# A spare diode is free while its pin is on its cluster's tie net.
+proc eco_spare_diode {pin_name net} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: antenna pin $pin_name is not in the design"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+            continue
+        }
+        set diode_net [[$inst findITerm A] getNet]
+        if {$diode_net eq "NULL" || ![string match spare_*_tie_net [$diode_net getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no free spare diode for $pin_name"
+    }
+    set tie [[$best findITerm A] getNet]
+    $best setDoNotTouch 0
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $net
+    puts [format "eco: %s on %s for %s, %.1f um away" [$best getName] [$net getName] $pin_name [to_um $best_distance]]
+    return $tie
+}
+
+# Mend antennas with spare diodes
+# A metal-only round adds no diode, so it wires the nearest spare diode to
+# each pin over the rule and routes the net and the diode's old tie net
+# again. The router's own repair takes layer jumpers alone after the detailed
+# route, and on the first metal-only layout it found four new nets over the
+# rule (ratios up to 495 against 200) and inserted nothing. The router also
+# moves neighbours of the new nets, so a base net can come out over the rule
+# too.
+if {$::eco_metal_only} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna_$round.rpt]
+        if {![dict size $antenna_pins]} {
+            break
+        }
+        set touched {}
+        dict for {net_name pins} $antenna_pins {
+            set net [$block findNet $net_name]
+            dict set touched $net_name 1
+            foreach pin_name [dict keys $pins] {
+                dict set touched [[eco_spare_diode $pin_name $net] getName] 1
+            }
+        }
+        puts "eco: antenna round $round routes [dict size $touched] nets again: [dict keys $touched]"
+        global_route -start_incremental
+        foreach net_name [dict keys $touched] {
+            set wire [[$block findNet $net_name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+        puts "eco: detailed route after antenna round $round left [detailed_route_num_drvs] violations"
+    }
+} else {
+    for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+        puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
+    }
 }
 if {[detailed_route_num_drvs] > 0} {
     error "eco: detailed route left [detailed_route_num_drvs] violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
 }
-check_antennas
+if {$::eco_metal_only} {
+    set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna.rpt]
+    if {[dict size $antenna_pins]} {
+        error "eco: [dict size $antenna_pins] nets still break the antenna rules ([dict keys $antenna_pins])"
+    }
+    puts "eco: no net breaks the antenna rules"
+} else {
+    check_antennas
+}
 
 # Fill and connect the supplies
 # The spare gates are dont_touch, which global_connect skips, so they are

@@ -13,12 +13,13 @@ set ::spare_mix {
     buf_4 1
     nand2_1 2
     nand2_2 1
-    nor2_1 2
+    nor2_1 1
     and2_1 1
     xor2_1 1
     mux2_1 1
     a21oi_1 1
     o21ai_1 1
+    antennanp 2
 }
 
 # Return the free rectangles of the core

@@ -378,11 +378,13 @@ Band threshold revision
 The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
 from the vector edge alone, without windows. It waits for picture-quality
 approval. The base ships without it, and both are delivered. The revision
-is made on the routed base from its spare cells, with the compare's spare
-gates moved beside the decision registers. Ports, pins, outline, grid
-and clock tree stay as in the base, and its pins must pass the same check
-against the same table. The new flops are spare scan flops that already sat
-on the chains, so the chains keep their ports and lengths.
+is made on the routed base by rewiring its spare cells on metal and via
+layers alone, so the base's masks below Metal1 serve both revisions. Ports,
+pins, outline, grid and clock tree stay as in the base, and its pins must pass
+the same check against the same table. The new flops are spare scan flops
+that already sat on the chains, so the chains keep their ports and lengths.
+The masks that differ between the two GDS files are given under `Revision
+masks`_.
 
 The difference shows only through the configuration packet's
 ``band_threshold`` field, bits ``[26:24]``:

@@ -464,8 +464,7 @@ The base keeps room for it. The packet field is already decoded, and
 ``occ_config`` already holds the register, which synthesis removes from the
 base because nothing reads it. The fetch loop keeps margin for one more term,
 the clock leaves that serve ``occ_config`` and ``occ_fetch_ctrl`` have at most
-six sinks, and spare cells (six scan flops and 22 gates) sit beside each of
-the two units.
+six sinks, and spare cells stand within 250 um of every register.
 
 Logic
 ~~~~~
@@ -490,9 +489,7 @@ tag selection and adds one gate to the loop's band term. With ``band_block``
 low the decision takes the block as it takes a block of class 0 or 1, so the
 window read, the request, the pass start and the tag clear all drop out with
 no further change. The new logic is the three flops of the threshold and
-about a dozen gates. Result bit 91 stays 0. A flag there would need a flop in
-each of the four queue entries and in the output register, in the east
-column, where the base has no spare cells.
+about a dozen gates. Result bit 91 stays 0, since the patch adds no flag there.
 
 A narrow band block takes 4 cycles, as a block outside a band does. On the
 sustained workload with a threshold of 4, 321 of its 816 band blocks are
@@ -502,16 +499,23 @@ instead of 20.58.
 Layout change
 ~~~~~~~~~~~~~
 
-The revision is made on the frozen routed base. SRAM placement, pins, grid,
-clock tree and pass-through flops stay, and at most 400 cells are added or
-moved. The threshold flops take three spare scan flops beside ``occ_config``,
-which already sit on its clock leaves and a scan chain, and the compare and
-gating take spare gates beside ``occ_fetch_ctrl``. Those spares stand at the
-centre of that unit's flops, about 1,200 um from the decision registers
-``d_width`` and ``d_class``, so the revision moves the compare's gates beside
-``d_width`` and the gating AND beside ``d_class`` and buffers each threshold
-bit beside its flop (``runs/closing_rev5.rst``). The result must be proved
-equivalent to the patched RTL.
+The revision is made on the routed base on metal and via layers alone, so
+that the base's masks below Metal1 are used again. Every cell of the base,
+fill included, keeps its master, place and orientation, and the new logic is
+wired from spare cells (``doc/floorplan.rst``, "Spare cells") by
+``eco/band_threshold.tcl`` in one round of ``flow/eco.tcl`` with
+``ECO_METAL_ONLY=1``. The threshold register takes the three spare flops
+nearest the ``d_width`` registers on ``core_clk`` and the configuration
+unit's reset, renamed to the register's synthesized names. Each bit holds
+through a spare multiplexer and loads payload bits 24 to 26 through spare
+buffers beside the payload's drivers. The compare is written so that it fits
+the one cluster nearest ``d_width``: bit 0 on an AOI, bit 1 as a majority of
+two NANDs and an OAI, bit 2 on the XOR and multiplexer. The class meets the
+band test in one OAI and an inverter beside the decision use of ``d_class``
+with the least slack. Nothing is repaired, since a repair would add or resize
+cells, and a net over the antenna rule takes a spare diode
+(``runs/metal_eco.rst``). The result must be proved equivalent to the patched
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -528,9 +532,10 @@ equivalent to the patched RTL.
    * - ``make eco-synth``
      - synthesizes the patched RTL with the base settings in flow variant ``eco``, the reference netlist for equivalence
 
-``signoff/anguilla_occ_eco.toml`` holds the revision to the base's limits,
-keeps ports, pins, outline and clock tree against the base's final database,
-and bounds ``cells_added + cells_moved`` at 400.
+``signoff/anguilla_occ_eco.toml`` holds the revision to the base's limits
+and keeps ports, pins, outline, clock tree and base layers against the base's
+final database, with the TopMetal straps and their vias held as well. The
+three renamed flops are the only cells that its figures count.
 
 RTL freeze
 ----------

@@ -429,6 +429,35 @@ slow corner, hold +0.042 ns at the fast corner, DRC with the kit's extra
 rules clean, and 26 cells added or moved against at most 400
 (``runs/closing_rev5.rst``).
 
+Revision masks
+~~~~~~~~~~~~~~
+
+A revision made on metal and via layers alone changes only the masks below.
+You can compare any two GDS files of the block with ``make mask-diff``,
+which fails if a layer other than a metal or via layer differs. On the
+metal-only revision of the ``d948c3a`` base (not signed off,
+``runs/metal_eco.rst``) the XOR of the two GDS files was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - changed area (um2)
+   * - Metal1, Via1
+     - 1.5, 8.5
+   * - Metal2, Via2
+     - 643.7, 24.6
+   * - Metal3, Via3
+     - 2,002.1, 5.2
+   * - Metal4, Via4
+     - 842.6, 1.6
+   * - Metal5
+     - 394.8
+
+Activ, GatPoly, Cont, the wells and implants, TopVia1 and TopMetal1 are
+the base's, so the chip takes the base's masks for those and the
+revision's for the nine above.
+
 Hand-off views
 --------------
 

@@ -16,3 +16,8 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 5 with the band threshold,3fe3c39 and eco/rtl.patch,95d4775,routed (sign-off corner parasitics),eco,0.242,0.661,0.120,0.00,1.296,closing_rev5.rst
 5,3fe3c39,b9bcdbd,routed (sign-off corner parasitics),final,0.338,2.198,0.185,0.00,1.306,area_recovery.rst
 5 with the band threshold,3fe3c39 and eco/rtl.patch,b9bcdbd,routed (sign-off corner parasitics),eco,0.222,1.354,0.184,0.00,1.306,area_recovery.rst
+5,3fe3c39,659b679,routed (sign-off corner parasitics),final,0.201,1.670,0.201,0.00,1.370,metal_eco.rst
+5 with the band threshold,3fe3c39 and eco/rtl.patch,659b679 base and fd939ef mapping,routed (sign-off corner parasitics),eco,0.084,0.752,0.084,0.00,1.370,metal_eco.rst
+5,3fe3c39,223bff8,routed (sign-off corner parasitics),final,0.044,1.715,-0.008,-0.01,1.329,metal_eco.rst
+5,3fe3c39,d948c3a,routed (sign-off corner parasitics),final,-0.012,0.498,-0.119,-0.12,1.246,metal_eco.rst
+5 with the band threshold,3fe3c39 and eco/rtl.patch,d948c3a,routed (sign-off corner parasitics),eco,-0.989,-0.586,-0.989,-4.97,1.246,metal_eco.rst

@@ -213,3 +213,208 @@ the placement estimate from the recovery (7,533 cells on the ``659b679``
 placement, which then gave back 1,833 um2 instead of 2,716 at an unchanged
 worst slack of +0.01 ns), and the base's routed rounds now hold clock pins
 to 175 ps at the slow corner instead of 190 ps.
+
+Base with the third plan (``d948c3a``, build r17)
+-------------------------------------------------
+
+``make finish`` from 01:49 to 02:54 UTC. The plan took 37 clusters of 16
+cells (592 cells with the tie cells, 7,385 um2), and power recovery resized
+417 cells, 7,037 being kept as under 1 ns of slack.
+
+.. image:: images/metal_eco_d948c3a.png
+   :alt: Base of commit d948c3a, cells by kind: flops blue, logic green, clock buffers red, SRAMs grey
+
+.. list-table:: Finished bases by class (``scripts/cell_classes.tcl``, um2)
+   :header-rows: 1
+
+   * - class
+     - 1.1 (``b9bcdbd``)
+     - ``659b679``
+     - ``223bff8``
+     - ``d948c3a``
+   * - spares
+     - 1,183
+     - 7,642
+     - 7,250
+     - 7,385
+   * - tie cells
+     - 7,751
+     - 5,567
+     - 5,262
+     - 5,262
+   * - timing-driven placement buffers
+     - 49,473
+     - 49,392
+     - 46,873
+     - 47,583
+   * - hold buffers
+     - 5,895
+     - 7,463
+     - 6,956
+     - 10,043
+   * - repair buffers
+     - 6,844
+     - 7,310
+     - 9,482
+     - 9,734
+   * - all placed cells
+     - 796,661
+     - 803,044
+     - 800,900
+     - 804,917
+   * - utilization with the SRAMs
+     - 51.79%
+     - 52.03%
+     - 51.95%
+     - 52.04%
+
+.. list-table:: Finished bases, timing and tree
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (``b9bcdbd``)
+     - ``659b679``
+     - ``223bff8``
+     - ``d948c3a``
+   * - core_clk setup at slow
+     - +0.185 ns
+     - +0.201 ns
+     - -0.008 ns
+     - -0.119 ns
+   * - fetch loop to registers, to SRAM address
+     - +0.338, +2.198 ns
+     - +0.201, +1.670 ns
+     - +0.044, +1.715 ns
+     - -0.012, +0.498 ns
+   * - worst clock pin at typical
+     - 127.8 ps
+     - 165.6 ps
+     - 150.7 ps
+     - 116.1 ps
+   * - core_clk sink arrival at typical
+     - 1,064.9 to 1,529.1 ps, 14 levels
+     - 1,068.9 to 1,445.2 ps, 14 levels
+     - 1,127.0 to 1,641.7 ps, 14 levels
+     - 1,067.4 to 1,409.2 ps, 14 levels
+
+The 175 ps clock limit brought every clock pin under 150 ps, but the
+rounds then inserted 189 more hold buffers than on the ``223bff8`` base
+(615 against 426, 3,087 um2), and the base finished 2,632 um2 over the 52%
+bound. Its worst path is the one that the earlier releases left unedited,
+from ``u_band_sizer.b_row[2]`` through an ``sg13g2_nor4_2`` that drives
+109 fF at 1.45 ns of slew (1.308 ns) to
+``u_fetch_ctrl.tags[16].match_loaded``. A sign-off of the base without DRC
+and the testbench groups (``--out r17_so_base``) passed 18 groups, ``lvs``,
+``equiv``, ``crossings`` and ``clocks`` among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  antenna   net17169 on Metal3 at _79103_/B (ratio 309.61, at most 200.00)
+   FAIL  slack     setup/func/slow_1p08V_125C: -0.11945 ns, u_band_sizer.b_row[2]$_DFFE_PN0P_/Q
+                   to u_fetch_ctrl.tags[16].match_loaded$_DFF_PN0_/D; 1 of 13213 endpoints
+
+``net17169`` was left over the rule by the base's own rounds, which report
+``check_antennas`` but do not stop on it.
+
+The metal-only revision on this base (``make eco-layout``, mapping 4 with
+the spare diodes) kept every cell and renamed three spare flops, used 24
+spare gates and flops and 5 spare diodes, and left no net over the antenna
+rule after two diode rounds, ``net17169`` among them:
+
+.. code-block:: text
+
+   eco: spare_1_antennanp_0 on net17169 for _79103_/B, 98.9 um away
+   eco: spare_19_antennanp_1 on eco_band_threshold_load_n for spare_19_mux2_1_0/S, 27.9 um away
+   eco: spare_19_antennanp_0 on eco_band_threshold_payload_2 for spare_19_mux2_1_0/A0, 33.1 um away
+   eco: spare_35_antennanp_1 on eco_band_threshold_payload_1 for spare_35_mux2_1_0/A0, 15.9 um away
+   eco: spare_1_antennanp_1 on net17169 for _79103_/B, 100.3 um away
+   eco: no net breaks the antenna rules
+   eco: every cell kept its master, place and orientation, 3 renamed
+
+``make check-eco`` passed (368,611 base cells, none removed or changed, none
+new, 3 renamed; 29 of 555 spares used, 526 left), and ``make mask-diff``
+passed with nine layers changed, all of them metal and via layers, in 192 s:
+
+.. list-table:: Mask layers that differ, revision against base (XOR area)
+   :header-rows: 1
+
+   * - layer
+     - um2
+   * - Metal1
+     - 1.5
+   * - Via1
+     - 8.5
+   * - Metal2
+     - 643.7
+   * - Via2
+     - 24.6
+   * - Metal3
+     - 2,002.1
+   * - Via3
+     - 5.2
+   * - Metal4
+     - 842.6
+   * - Via4
+     - 1.6
+   * - Metal5
+     - 394.8
+
+Activ, GatPoly, Cont, the wells and implants, TopVia1, TopMetal1 and the
+rest are unchanged. Its timing, though, missed by 0.989 ns at 13 endpoints.
+On this base the decision use of the class with the least slack,
+``_39335_/B``, had 0.848 ns against 1.736 ns on the ``659b679`` base: its
+paths to the fetch tags now carry two ``sg13g2_dlygate4sd3_1`` hold cells
+(0.864 and 0.816 ns), and the compare and gating take about 1.8 ns.
+
+A sign-off of the revision without DRC and the testbench groups (``--out
+r17_so_eco``) passed ``frozen`` (10 of 10, ``base_layers`` and the TopMetal
+layers held), ``antenna``, ``equiv``, ``rtl``, ``crossings``, ``clocks``,
+``electrical``, ``routing``, ``ir`` and ``lvs``, 20 groups in all, and
+failed ``slack`` alone:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.98922 ns, u_config.band_threshold[1]$_DFFE_PN0P_/Q
+                 to u_fetch_ctrl.tags[23].match_loaded$_DFF_PN0_/D; 13 of 13216 endpoints miss
+
+Where release 1.2 stands
+------------------------
+
+Release 1.2 is not signed off, and none of its bases has been through a
+full sign-off. What was shown:
+
+- The spare plan reaches every register and SRAM pin within 250 um with 37
+  clusters (``make check-spares``), and its check fails on the bad inputs of
+  ``make check-spares-test`` and on the first base's raw-reset spares.
+- The band threshold revision can be made on metal and via layers alone:
+  on the ``d948c3a`` base every cell, fill included, kept its master, place
+  and orientation, sign-off's ``frozen`` passed with ``base_layers``, the
+  revision is equivalent to the patched RTL, its antennas were mended by
+  spare diodes, and its GDS differs from the base's on Metal1 to Metal5 and
+  Via1 to Via4 only. On the ``659b679`` base the same mapping met setup by
+  +0.084 ns.
+- The cells-added difference of release 1.1 (10 against 11) is the antenna
+  diode ``ANTENNA_284``, which sign-off does not count and the old
+  ``scripts/check_eco.tcl`` did (``doc/layout_checks.rst``).
+
+What is open, each with its best figure:
+
+- Utilization: the three bases finished at 52.03%, 51.95% and 52.04%. The
+  spares take about 7,400 um2 of the 6,800 um2 that release 1.1 left under
+  the bound with its old spares counted, so the base's margin is about 0.1
+  point, and the hold buffers alone moved by 3,087 um2 between two runs.
+- Setup of the base: +0.201, -0.008 and -0.119 ns. The fetch decision's
+  paths to ``u_fetch_ctrl.tags[*].match_loaded`` set it on the last two,
+  through the unedited ``sg13g2_nor4_2`` stage and, on ``d948c3a``, hold
+  delay cells.
+- Setup of the revision: +0.084 ns on the ``659b679`` base, -0.989 ns on
+  ``d948c3a``, where the decision use of the class has 0.848 ns of slack
+  against 1.736 ns. The metal-only compare and gating take about 1.8 ns,
+  so the revision closes only on a base whose decision uses keep about 2 ns.
+- Clock slew: 190 ps at slow left 150.7 and 165.6 ps at typical, 175 ps left
+  116.1 ps but cost the hold buffers above.
+- The base's routed rounds do not stop on an antenna violation
+  (``net17169`` on ``d948c3a``).
+- Not run on any 1.2 base: DRC, the testbench groups, gate-level
+  simulation, power, ``make signoff`` as one command, ``make release``, the
+  scan flush, the layout, pin and four-state checks and the density deck.

@@ -15,6 +15,21 @@ routed base.
 
 ## Status
 
+**Release 1.2 is in progress and not signed off.** It gives the base a spare
+plan that a metal-only change can use anywhere in the block (37 clusters of
+16 cells, each register and SRAM pin within 250 um of one, spare diodes
+included; `doc/floorplan.rst`, "Spare cells") and makes the band threshold
+revision by rewiring spares alone. On the base of commit `d948c3a` the
+revision kept every cell, fill included, with its master and place, passed
+sign-off's `frozen` with `base_layers`, `equiv`, `lvs` and `antenna`, and
+changed only Metal1 to Metal5 and Via1 to Via4 (`make mask-diff`); on the
+`659b679` base the same mapping met setup by +0.084 ns. No 1.2 base has yet
+met setup and the 52.0% bound in the same run (52.03%, 51.95% and 52.04%;
++0.201, -0.008 and -0.119 ns), and the revision on `d948c3a` missed setup by
+0.989 ns. The run record is `runs/metal_eco.rst`, and the open items are
+listed under "What is closed and what is open". Release 1.1 below remains
+the signed-off release.
+
 **Release 1.1 is signed off**: both revisions, laid out by `make signoff`
 from an empty `build/` at commit `b9bcdbd`, ended SIGNOFF PASS in their
 recorded sign-offs and in their release runs (`make release`), and the
@@ -165,6 +180,30 @@ uncertainty.
 
 ## What is closed and what is open
 
+Release 1.2 (commits `659b679` to `d948c3a` and later, run record
+`runs/metal_eco.rst`), not signed off:
+
+| item | best figure so far | base or run |
+|---|---|---|
+| spare plan | 37 clusters, farthest register and SRAM pin within 250 um, `make check-spares` passes | `223bff8`, `d948c3a` placements |
+| base utilization | 51.95% (800,900 um2); 52.03% and 52.04% on the other two bases | `223bff8` |
+| base core_clk setup | +0.201 ns; -0.008 and -0.119 ns on the other two | `659b679` |
+| base clock slew | 116.1 ps at typical; 165.6 and 150.7 ps on the other two | `d948c3a` |
+| revision on metal and via layers alone | every cell kept, `frozen` with `base_layers` passes, 9 metal and via layers changed | `d948c3a` |
+| revision setup | +0.084 ns; -0.989 ns on `d948c3a` | `659b679` with mapping `fd939ef` |
+| revision antennas | 0 nets over the rule, 5 spare diodes used | `d948c3a` |
+| DRC, testbench groups, gate-level simulation, power, release runs, scan flush, layout, pin and four-state checks | not run on any 1.2 base | |
+
+Open in release 1.2: a base that keeps both the 52.0% bound (its margin
+with the spares is about 0.1 point, and the hold buffers alone moved by
+3,087 um2 between two runs) and setup on the fetch tags; a revision that
+meets setup, which needs about 2 ns of slack at the decision uses of
+`d_class` (1.736 ns on `659b679`, 0.848 ns on `d948c3a`); the base's routed
+rounds, which report an antenna violation without stopping on it; and a
+full `make signoff` and `make release` of both revisions.
+
+Release 1.1:
+
 Closed in release 1.1 (and in 1.0 but for utilization), on both
 revisions: function, bench, model, coverage, mutants, gate-level
 simulation, equivalence, LVS, DRC in the rules that sign-off runs (density
@@ -206,10 +245,13 @@ Open:
   stops a script on an overlap is shown by `make legal-probe` on a finished
   database (an overlap planted by moving one cell), not by a round.
 - The ECO stage's two start-up crashes in earlier runs were not traced to a
-  cause. The revision's cells added by the sign-off command and by
-  `scripts/check_eco.tcl` (which counts each of the three renamed spares as
-  added) differ: 14 and 19 in release 1.0 (`runs/closing_rev5.rst`), 10 and
-  11 in release 1.1; the differences were not traced cell by cell.
+  cause, and none recurred in the 1.2 runs.
+- The revision's cells added by the sign-off command and by
+  `scripts/check_eco.tcl`: 10 and 11 in release 1.1, traced cell by cell to
+  one antenna diode (`ANTENNA_284`) that sign-off leaves out and the old
+  script counted (`doc/layout_checks.rst`); the script now counts as
+  sign-off does. Release 1.0's 14 and 19 were not traced, since its
+  databases are no longer at hand.
 
 ## Tools you need
 
@@ -225,7 +267,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
+| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks, and the spare check with its test on bad copies |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
 | `make finish` | the routed-database stage on the base route in two rounds: clock sinks, slew and capacitance, setup and hold, open nets (variant `final_first`), then setup and hold again on its extraction (variant `final`), each with fill and GDS |
 | `make signoff` | every result from the committed files: the whole flow, then side by side the base's full sign-off with `--record` and its clock, scan flush, layout, pin and four-state checks (`make base-signoff`) and the revision's layout, sign-off and checks (`make eco-signoff`), then `make views` |
@@ -233,7 +275,9 @@ Open:
 | `make check-tree DB=... SPEF=...` | the clock tree of a finished database by level and master, each leaf's load and slew at typical, and every clock pin against 150 ps (`scripts/clock_tree.tcl`) |
 | `make buffer-slack STAGE=6_final VARIANT=final` | the repair buffers of a database binned by the setup slack through them (`flow/buffer_slack.tcl`) |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
-| `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base from the spare cells, and its sign-off with `--record` and its checks against the base |
+| `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base, on metal and via layers alone from the spare cells (`ECO_METAL_ONLY=1`), and its sign-off with `--record` and its checks against the base |
+| `make check-spares`, `make check-spares-test` | the spare plan of a base: clusters, cells by master, the farthest register and SRAM pin from a cluster, ties and flops (`scripts/check_spares.tcl`), and its test on bad copies |
+| `make mask-diff` | the mask layers that differ between the base's and the revision's GDS, with their XOR area, failing if a layer other than a metal or via layer differs (`scripts/gds_diff.py`) |
 | `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
 | `make release` | the release sign-off (`--release`) of both revisions, after `make signoff` has recorded them |
 | `make density DENSITY_OF=anguilla_occ` | the kit's DRC deck with its density rules on a revision's GDS (`anguilla_occ` or `anguilla_occ_eco`), apart from sign-off; it fails, see `runs/density_probe.rst` |

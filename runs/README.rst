@@ -129,11 +129,10 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - ``8fd7742``: one overlap (Act.b, Cnt.b, M1.b); ``b9bcdbd``: 0 in every deck with the extra rules on both revisions, both SIGNOFF PASS recorded and at release (density apart: 13 rules fail, no fill)
      - ``b9bcdbd`` base 796,661 um2, revision 796,797 um2 (51.79% both)
      - buf_4 leaves and buf_8 trunk, buffered every 150 um; hold margin 0.02 ns; two routed-database rounds on the base that also buffer slew nets and legalize resized cells; check-tree before sign-off
-
    * - :doc:`metal_eco`
      - ``3fe3c39``
      - ``659b679``, ``223bff8``, ``d948c3a`` (each base from an empty ``build/``); mappings ``b06b9bb``, ``fd939ef`` and two in between
-     - GDS of three bases with spare clusters and of the metal-only revision on the first and third; sign-off without DRC and the testbench groups on two
+     - GDS of three bases with spare clusters and of the metal-only revision on the first and third; sign-off without DRC and the testbench groups on the first revision and on the third base and its revision
      - bases +0.201, -0.008, -0.119 ns; revision +0.084 ns on ``659b679``, -0.989 ns on ``d948c3a`` (flow report, slow)
      - base -0.12 ns, revision -4.96 ns on ``d948c3a``
      - +0.10 ns at fast (flow report)
@@ -141,6 +140,7 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - not run
      - bases 803,044, 800,900 and 804,917 um2 (52.03%, 51.95%, 52.04%)
      - spare clusters within 250 um of every register, with spare diodes; revision on metal and via layers alone; not signed off
+
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from
 OpenRCX parasitics (``make report STAGE=6_final``) or from sign-off.

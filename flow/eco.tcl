@@ -589,7 +589,13 @@ if {$::eco_metal_only} {
     }
     puts "eco: no net breaks the antenna rules"
 } else {
-    check_antennas
+    # Stop the base's round here rather than at sign-off: on the d948c3a
+    # base the repair left net17169 at a ratio of 309.6 and the round went on.
+    set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna.rpt]
+    if {[dict size $antenna_pins]} {
+        error "eco: [dict size $antenna_pins] nets still break the antenna rules after repair ([dict keys $antenna_pins])"
+    }
+    puts "eco: no net breaks the antenna rules"
 }
 
 # Fill and connect the supplies

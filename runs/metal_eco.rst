@@ -313,8 +313,8 @@ and the testbench groups (``--out r17_so_base``) passed 18 groups, ``lvs``,
    FAIL  slack     setup/func/slow_1p08V_125C: -0.11945 ns, u_band_sizer.b_row[2]$_DFFE_PN0P_/Q
                    to u_fetch_ctrl.tags[16].match_loaded$_DFF_PN0_/D; 1 of 13213 endpoints
 
-``net17169`` was left over the rule by the base's own rounds, which report
-``check_antennas`` but do not stop on it.
+``net17169`` was left over the rule by the base's own rounds, which then
+reported ``check_antennas`` but did not stop on it.
 
 The metal-only revision on this base (``make eco-layout``, mapping 4 with
 the spare diodes) kept every cell and renamed three spare flops, used 24
@@ -413,8 +413,9 @@ What is open, each with its best figure:
   so the revision closes only on a base whose decision uses keep about 2 ns.
 - Clock slew: 190 ps at slow left 150.7 and 165.6 ps at typical, 175 ps left
   116.1 ps but cost the hold buffers above.
-- The base's routed rounds do not stop on an antenna violation
-  (``net17169`` on ``d948c3a``).
+- The base's routed rounds left ``net17169`` over the antenna rule on
+  ``d948c3a`` and went on. They now stop on it (``flow/eco.tcl``, after
+  ``d948c3a``), which no build has yet exercised.
 - Not run on any 1.2 base: DRC, the testbench groups, gate-level
   simulation, power, ``make signoff`` as one command, ``make release``, the
   scan flush, the layout, pin and four-state checks and the density deck.

@@ -199,8 +199,9 @@ with the spares is about 0.1 point, and the hold buffers alone moved by
 3,087 um2 between two runs) and setup on the fetch tags; a revision that
 meets setup, which needs about 2 ns of slack at the decision uses of
 `d_class` (1.736 ns on `659b679`, 0.848 ns on `d948c3a`); the base's routed
-rounds, which report an antenna violation without stopping on it; and a
-full `make signoff` and `make release` of both revisions.
+rounds, which left one net over the antenna rule on `d948c3a` and now stop
+on it rather than pass it to sign-off; and a full `make signoff` and `make
+release` of both revisions.
 
 Release 1.1:
 

@@ -27,8 +27,9 @@ changed only Metal1 to Metal5 and Via1 to Via4 (`make mask-diff`); on the
 met setup and the 52.0% bound in the same run (52.03%, 51.95% and 52.04%;
 +0.201, -0.008 and -0.119 ns), and the revision on `d948c3a` missed setup by
 0.989 ns. The run record is `runs/metal_eco.rst`, and the open items are
-listed under "What is closed and what is open". Release 1.1 below remains
-the signed-off release.
+listed under "What is closed and what is open". `.ci/run` passed from a
+fresh clone with an empty HOME at `74b546d`, the last commit that changed
+code or flow. Release 1.1 below remains the signed-off release.
 
 **Release 1.1 is signed off**: both revisions, laid out by `make signoff`
 from an empty `build/` at commit `b9bcdbd`, ended SIGNOFF PASS in their

@@ -121,7 +121,7 @@ signoff: finish
 base-signoff: finish
 	$(MAKE) --no-print-directory check-tree DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 	signoff run signoff/anguilla_occ.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full --record
-	$(MAKE) --no-print-directory scan-flush check-layout check-pins check-spares xcheck \
+	$(MAKE) --no-print-directory scan-flush check-layout check-pins xcheck \
 		DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
 
 # Release sign-off of each revision, after make signoff has recorded both
@@ -201,7 +201,7 @@ bench:
 # Layout checks outside sign-off
 # DB defaults to the base revision's newer of its routed and placed databases.
 
-.PHONY: scan-flush check-tree check-layout check-pins check-pins-test check-spares check-spares-test
+.PHONY: scan-flush check-tree check-layout check-pins check-pins-test
 
 DB ?= $(firstword $(shell ls -t $(FINAL_RESULTS)/6_final.odb $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/base/3_place.odb 2>/dev/null))
 SPEF ?= $(wildcard $(basename $(DB)).spef)
@@ -237,27 +237,4 @@ check-pins:
 check-pins-test:
 	@test -n "$(DB)" || { echo "check-pins-test: no database, give DB=path"; exit 1; }
 	scripts/check_pins_test.sh $(DB)
-
-# Mask layers that differ between two GDS files
-# The band threshold revision reuses the base masks below Metal1, so a change
-# on any layer outside MASK_ALLOW fails. The pin, text and fill datatypes of an
-# allowed layer are allowed with it.
-.PHONY: mask-diff
-PYTHON_EXE ?= python3
-BASE ?= $(FINAL_RESULTS)/6_final.gds
-REVISION ?= $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco/6_final.gds
-MASK_ALLOW ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-mask-diff:
-	mkdir -p $(BUILD)
-	$(PYTHON_EXE) scripts/gds_diff.py $(BASE) $(REVISION) --allow $(MASK_ALLOW) \
-		--out $(BUILD)/mask_diff.txt --threads 4
-
-# Spare clusters of a base against the plan in flow/spares.tcl
-check-spares:
-	@test -n "$(DB)" || { echo "check-spares: no database, run make place or give DB=path"; exit 1; }
-	CHECK_ODB=$(DB) openroad -no_init -no_splash -exit scripts/check_spares.tcl
-
-check-spares-test:
-	@test -n "$(DB)" || { echo "check-spares-test: no database, give DB=path"; exit 1; }
-	scripts/check_spares_test.sh $(DB)
 include eco/eco.mk

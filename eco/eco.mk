@@ -38,13 +38,14 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/anguilla_occ/eco
 eco-layout: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-# One metal-only round on the routed base: the edits take spare cells, every
-# cell keeps its master, place and orientation, and only the touched nets are
-# routed again. Nothing is repaired, since a repair would add or resize cells.
+# Two rounds on the routed database: the edits from the spare cells, then a
+# repair of slew, capacitance and timing on the first round's extraction,
+# since the edit round times its new nets without wires.
 $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl eco/rtl.patch $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco-synth
-	ECO_REPAIR=0 ECO_METAL_ONLY=1 $(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=$(FINAL) \
+	ECO_REPAIR=0 $(MAKE) --no-print-directory eco-stage VARIANT=eco_edit ECO_FROM=$(FINAL) \
 		ECO_EDITS=$(CURDIR)/eco/band_threshold.tcl
+	ECO_REPAIR=timing $(MAKE) --no-print-directory eco-stage VARIANT=eco ECO_FROM=eco_edit ECO_EDITS=
 
 # Sign-off of the revision, with the project's own layout checks
 eco-signoff: eco-layout

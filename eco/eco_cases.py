@@ -81,7 +81,7 @@ def eco_change():
     stream.rows(static_field())
     settle(stream, 10)
 
-    # Frame 3 again must still hit its windows
+    # Frame 3 again must fetch anew, since the decisions of frame 4 cleared the tags
     stream.packet(phase=8, edge_threshold=13, height=2, luma_frame=3)
     stream.rows(static_field())
     settle(stream, 10)
@@ -202,7 +202,8 @@ def eco_change_goals(case, trace):
         ("frame 1 band blocks all windowless",
          all(outcome == "windowless" for _, block, outcome in of(1) if block.band)),
         ("frame 1 has band blocks", any(block.band for _, block, _ in of(1))),
-        ("frame 2 first band block hits the windows of frame 0", first.get(frames[2], (0, ""))[1] == "hit"),
+        ("frame 2 first band block misses, its tags cleared by frame 1",
+         first.get(frames[2], (0, ""))[1].startswith("miss")),
         ("frame 3 blocks after packet 4 without windows under threshold 7",
          any(outcome == "windowless" and cycle > packets[4] for cycle, _, outcome in of(3))),
         ("frame 4 blocks after packet 5 with windows under threshold 2",

@@ -39,17 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the hand edits, if any
-# A metal-only round (ECO_METAL_ONLY = 1) keeps every cell of its source,
-# fill included, with its master, place and orientation, so it neither
-# removes nor adds fill, repairs nothing and legalizes nothing.
-set ::eco_metal_only [env_var_equals ECO_METAL_ONLY 1]
-set before_ids {}
-foreach inst [$block getInsts] {
-    dict set before_ids [$inst getId] [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-if {!$::eco_metal_only} {
-    remove_fillers
-}
+remove_fillers
 global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_EDITS]} {
     puts "eco: applying $::env(ECO_EDITS)"
@@ -64,12 +54,6 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 # tightened limits below, a second round on the revision resized 28 drivers
 # and buffered 29 nets of the base, and moved clock buffers in legalizing.
 set ::eco_revision [expr {[env_var_equals ECO_REPAIR 0] || [env_var_equals ECO_REPAIR timing]}]
-
-# Clock pin slew limit at the slow corner
-# 190 ps kept sign-off's 150 ps at typical on release 1.1, but on the first
-# two bases with the spare clusters clock pins came out at 150.7 and
-# 165.6 ps at typical, so the base's rounds hold 175 ps.
-set ::eco_clock_slew 0.175
 if {!$::eco_revision} {
     # Move far register sinks from branch nets onto leaves
     # The tree builder hangs a few registers straight on a branch buffer, up to
@@ -117,7 +101,7 @@ if {!$::eco_revision} {
             }
             if {[behind_clock_gate $iterm]} {
                 set clock_pin [get_pins "[$inst getName]/CLK"]
-                if {[get_property $clock_pin slew_max] > $::eco_clock_slew} {
+                if {[get_property $clock_pin slew_max] > 0.19} {
                     dict lappend gated_far [$net getName] $iterm
                 }
                 continue
@@ -159,7 +143,7 @@ if {!$::eco_revision} {
 
     # Buffer the far registers behind a clock gate
     # A gated tree has no other leaf of its own nearby, so a register over
-    # 100 um from its buffer whose clock slew is over the limit at the slow corner
+    # 100 um from its buffer whose clock slew is over 190 ps at the slow corner
     # (the sizing limit below, which kept sign-off's 150 ps at typical) gets a
     # clock buffer of its own beside it. Taken by distance alone (over 190 um),
     # the step buffered 64 groups in the ring and the hold repair and reroute
@@ -201,8 +185,8 @@ if {$::eco_resize} {
     # single-strength drivers over the limits. repair_design on the extracted
     # wires placed its new buffers badly, so drivers are only resized here, which
     # keeps every wire and its extraction. A clock pin counts as over above
-    # the clock limit above.
-    set_max_transition $::eco_clock_slew -clock_path [all_clocks]
+    # 190 ps at the slow corner, which kept sign-off's 150 ps at typical.
+    set_max_transition 0.19 -clock_path [all_clocks]
     set_max_transition 2.25 [current_design]
     set_max_capacitance 0.27 [current_design]
     set ::eco_macro_slew [expr {0.9 * 0.5952}]
@@ -326,17 +310,13 @@ if {$::eco_resize} {
 # Repair setup by sizing on the extracted wires
 # Sizing and pin swaps keep every net's extracted wire, whereas a new buffer's
 # nets would be timed without wires until the reroute.
-if {!$::eco_metal_only} {
-    repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
-}
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 
 # Repair hold on the extracted fast corner
 # A hold buffer splits a routed net, and both halves are rerouted below with
 # the other touched nets. The margin is ECO_HOLD_MARGIN (0.1 ns), since an
 # SRAM address pin came out 1.6 ps short after the reroute with 0.05 ns.
-if {!$::eco_metal_only} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize
 # On a revision every cell that is where it was, with the same master, is
@@ -371,9 +351,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $eco_firm] resized FIRM cells legalized"
-if {!$::eco_metal_only} {
-    detailed_placement
-}
+detailed_placement
 foreach inst $eco_locked {
     $inst setPlacementStatus PLACED
 }
@@ -483,127 +461,19 @@ set start [clock seconds]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s with [detailed_route_num_drvs] violations"
-
-# Return the pins over the antenna rules, by net
-proc eco_antenna_pins {report} {
-    check_antennas -report_file $report
-    set pins {}
-    set net ""
-    set pin ""
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        regexp {^Net: (\S+)} $line -> net
-        regexp {^\s+Pin:\s+(\S+)} $line -> pin
-        if {[string match *VIOLATED* $line] && ![dict exists $pins $net $pin]} {
-            dict set pins $net $pin 1
-        }
-    }
-    close $file
-    return $pins
-}
-
-# Take the free spare diode nearest a pin onto its net
-# A spare diode is free while its pin is on its cluster's tie net.
-proc eco_spare_diode {pin_name net} {
-    set block [ord::get_db_block]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        error "eco: antenna pin $pin_name is not in the design"
-    }
-    lassign [$iterm getAvgXY] found x y
-    set best NULL
-    set best_distance {}
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-            continue
-        }
-        set diode_net [[$inst findITerm A] getNet]
-        if {$diode_net eq "NULL" || ![string match spare_*_tie_net [$diode_net getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq "NULL"} {
-        error "eco: no free spare diode for $pin_name"
-    }
-    set tie [[$best findITerm A] getNet]
-    $best setDoNotTouch 0
-    [$best findITerm A] disconnect
-    [$best findITerm A] connect $net
-    puts [format "eco: %s on %s for %s, %.1f um away" [$best getName] [$net getName] $pin_name [to_um $best_distance]]
-    return $tie
-}
-
-# Mend antennas with spare diodes
-# A metal-only round adds no diode, so it wires the nearest spare diode to
-# each pin over the rule and routes the net and the diode's old tie net
-# again. The router's own repair takes layer jumpers alone after the detailed
-# route, and on the first metal-only layout it found four new nets over the
-# rule (ratios up to 495 against 200) and inserted nothing. The router also
-# moves neighbours of the new nets, so a base net can come out over the rule
-# too.
-if {$::eco_metal_only} {
-    for {set round 1} {$round <= 3} {incr round} {
-        set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna_$round.rpt]
-        if {![dict size $antenna_pins]} {
-            break
-        }
-        set touched {}
-        dict for {net_name pins} $antenna_pins {
-            set net [$block findNet $net_name]
-            dict set touched $net_name 1
-            foreach pin_name [dict keys $pins] {
-                dict set touched [[eco_spare_diode $pin_name $net] getName] 1
-            }
-        }
-        puts "eco: antenna round $round routes [dict size $touched] nets again: [dict keys $touched]"
-        global_route -start_incremental
-        foreach net_name [dict keys $touched] {
-            set wire [[$block findNet $net_name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-        puts "eco: detailed route after antenna round $round left [detailed_route_num_drvs] violations"
-    }
-} else {
-    for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-        puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
-    }
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+    puts "eco: detailed route after antenna repair round $round left [detailed_route_num_drvs] violations"
 }
 if {[detailed_route_num_drvs] > 0} {
     error "eco: detailed route left [detailed_route_num_drvs] violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
 }
-if {$::eco_metal_only} {
-    set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna.rpt]
-    if {[dict size $antenna_pins]} {
-        error "eco: [dict size $antenna_pins] nets still break the antenna rules ([dict keys $antenna_pins])"
-    }
-    puts "eco: no net breaks the antenna rules"
-} else {
-    # Stop the base's round here rather than at sign-off: on the d948c3a
-    # base the repair left net17169 at a ratio of 309.6 and the round went on.
-    set antenna_pins [eco_antenna_pins $::env(REPORTS_DIR)/5_eco_antenna.rpt]
-    if {[dict size $antenna_pins]} {
-        error "eco: [dict size $antenna_pins] nets still break the antenna rules after repair ([dict keys $antenna_pins])"
-    }
-    puts "eco: no net breaks the antenna rules"
-}
+check_antennas
 
 # Fill and connect the supplies
 # The spare gates are dont_touch, which global_connect skips, so they are
 # released for the connection and kept again after it.
-if {!$::eco_metal_only} {
-    filler_placement $::env(FILL_CELLS)
-}
+filler_placement $::env(FILL_CELLS)
 set kept {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -614,37 +484,6 @@ foreach inst [$block getInsts] {
 global_connect
 foreach inst $kept {
     $inst setDoNotTouch 1
-}
-
-# Check that a metal-only round kept every cell
-# A cell may only be renamed in place (a spare flop that takes a register's
-# name), which keeps its database id.
-if {$::eco_metal_only} {
-    set renamed 0
-    set changed {}
-    foreach inst [$block getInsts] {
-        set id [$inst getId]
-        if {![dict exists $before_ids $id]} {
-            lappend changed "[$inst getName] added"
-            continue
-        }
-        lassign [dict get $before_ids $id] name master location orient
-        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-            lappend changed "[$inst getName] changed from $master at $location $orient"
-        }
-        if {[$inst getName] ne $name} {
-            incr renamed
-            puts "eco: $name renamed [$inst getName]"
-        }
-        dict unset before_ids $id
-    }
-    dict for {id entry} $before_ids {
-        lappend changed "[lindex $entry 0] removed"
-    }
-    if {[llength $changed]} {
-        error "eco: a metal-only round changed [llength $changed] cells: [lrange $changed 0 19]"
-    }
-    puts "eco: every cell kept its master, place and orientation, $renamed renamed"
 }
 
 # Write the routed database for the finishing steps

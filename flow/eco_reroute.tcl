@@ -20,12 +20,8 @@ if {![llength $names]} {
 # The router joined a tie cell's wire onto the Metal3 trunk across an SRAM's
 # pins through an overlapping Metal2 piece without a junction, which the
 # extraction reads as open, and it took the same path again in place. A tie
-# cell a few sites away gets another path. A metal-only revision moves no
-# cell and only routes the nets again.
-set metal_only [env_var_equals ECO_METAL_ONLY 1]
-if {!$metal_only} {
-    remove_fillers
-}
+# cell a few sites away gets another path.
+remove_fillers
 set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
@@ -37,16 +33,14 @@ foreach net_name $names {
         error "eco: open net $net_name is not in the design"
     }
     set driver [net_driver $net]
-    if {!$metal_only && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         set tie [$driver getInst]
         lassign [$tie getLocation] x y
         $tie setLocation [expr {$x - [to_dbu 4.8]}] $y
         lappend moved [$tie getName]
     }
 }
-if {!$metal_only} {
-    detailed_placement
-}
+detailed_placement
 
 # Take in every cell that the legalization moved
 foreach inst [$block getInsts] {
@@ -83,9 +77,7 @@ if {[detailed_route_num_drvs] > 0} {
 check_antennas
 
 # Fill and connect the supplies
-if {!$metal_only} {
-    filler_placement $::env(FILL_CELLS)
-}
+filler_placement $::env(FILL_CELLS)
 set kept {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {

@@ -2,22 +2,18 @@
 
 # Let each tie cell drive up to eight nearby pins
 # Synthesis gives every constant pin its own tie cell, mostly the reset pins
-# of flops that need none. Pins are grouped by a 200 um grid, taken in rows of
-# 20 um that alternate in direction, and cut into groups of eight, so that
-# only the last group of a bin is short. The tie cell nearest each group's
-# centre keeps the group. With a 40 um grid, 632 of the b9bcdbd base's 1,070 tie
-# cells drove fewer than eight pins.
+# of flops that need none. Pins are grouped by a 40 um grid and by eight, and
+# the tie cell nearest each group's centre keeps the group.
 proc share_tie_cells {} {
     set block [ord::get_db_block]
-    set bin [to_dbu 200]
-    set band [to_dbu 20]
+    set bin [to_dbu 40]
     set kept 0
     set removed 0
     foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
         set groups [dict create]
         set ties {}
         foreach tie [insts_of_master $master] {
-            if {[$tie isDoNotTouch] || [string match spare_*_tie [$tie getName]]} {
+            if {[$tie isDoNotTouch] || [string match *_spare_tie [$tie getName]]} {
                 continue
             }
             set net [[$tie findITerm $port] getNet]
@@ -37,16 +33,7 @@ proc share_tie_cells {} {
         set spare $ties
         set used {}
         dict for {key loads} $groups {
-            set ordered {}
-            foreach load $loads {
-                lassign $load x y
-                set row [expr {$y / $band}]
-                lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $load]
-            }
-            set loads {}
-            foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
-                lappend loads [lindex $entry 2]
-            }
+            set loads [lsort -integer -index 0 $loads]
             for {set first 0} {$first < [llength $loads]} {incr first 8} {
                 set group [lrange $loads $first [expr {$first + 7}]]
                 set cx 0

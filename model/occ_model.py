@@ -463,6 +463,7 @@ def step(core, cycle, source, responder, case, trace, revision="base"):
     new_entry = None
     new_request = None
     clear_tags = False
+    decided = False
     if block is not None:
         passing = core.pass_start is not None and 1 <= cycle - core.pass_start < PASS_CYCLES
         fetching = core.request_valid or core.response_ready or core.tag_write is not None
@@ -471,34 +472,39 @@ def step(core, cycle, source, responder, case, trace, revision="base"):
             if full:
                 trace.count("queue_full_waits")
                 block.detail["queue_wait"] = True
-        elif windowless:
-            taken = True
-            block.mask = 0
-            new_entry = Entry(block, cycle + 1)
-            trace.decisions.append((cycle, block, "windowless"))
-        elif not block.band:
-            taken = True
-            new_entry = Entry(block, cycle + 1)
-            trace.decisions.append((cycle, block, "taken"))
         else:
-            clear_tags = core.last_luma_frame is None or core.last_luma_frame != block.config.luma_frame
-            previous_window, next_window = block.windows
-            previous_hit = not clear_tags and previous_window in core.tags["previous"]
-            next_hit = not clear_tags and next_window in core.tags["next"]
+            # A frame number names a new picture after 16 input frames, so any
+            # decision with another luma_frame than the one before empties the
+            # window store, windowless decisions included.
+            decided = True
+            clear_tags = core.last_luma_frame != block.config.luma_frame
             if clear_tags:
                 trace.count("tag_clears")
                 trace.events.append((cycle, f"tags cleared for luma_frame {block.config.luma_frame}"))
-            if previous_hit and next_hit:
+            if windowless:
                 taken = True
-                new_entry = Entry(block, cycle + MASK_COMPLETE)
-                trace.decisions.append((cycle, block, "hit"))
-                trace.passes.append((cycle, block))
-            elif not previous_hit:
-                new_request = ("previous", previous_window)
-                trace.decisions.append((cycle, block, "miss previous"))
+                block.mask = 0
+                new_entry = Entry(block, cycle + 1)
+                trace.decisions.append((cycle, block, "windowless"))
+            elif not block.band:
+                taken = True
+                new_entry = Entry(block, cycle + 1)
+                trace.decisions.append((cycle, block, "taken"))
             else:
-                new_request = ("next", next_window)
-                trace.decisions.append((cycle, block, "miss next"))
+                previous_window, next_window = block.windows
+                previous_hit = not clear_tags and previous_window in core.tags["previous"]
+                next_hit = not clear_tags and next_window in core.tags["next"]
+                if previous_hit and next_hit:
+                    taken = True
+                    new_entry = Entry(block, cycle + MASK_COMPLETE)
+                    trace.decisions.append((cycle, block, "hit"))
+                    trace.passes.append((cycle, block))
+                elif not previous_hit:
+                    new_request = ("previous", previous_window)
+                    trace.decisions.append((cycle, block, "miss previous"))
+                else:
+                    new_request = ("next", next_window)
+                    trace.decisions.append((cycle, block, "miss next"))
     enabled = block is None or taken
     if not enabled:
         trace.stalls.append((cycle, block, tuple(core.stages[:-1]), core.descriptors[core.head],
@@ -612,7 +618,7 @@ def step(core, cycle, source, responder, case, trace, revision="base"):
     if clear_tags:
         core.tags = {"previous": [None] * WINDOW_SLOTS, "next": [None] * WINDOW_SLOTS}
         core.victims = {"previous": 0, "next": 0}
-    if windowed and (taken or new_request):
+    if decided:
         core.last_luma_frame = block.config.luma_frame
     if new_request is not None:
         core.request_valid = True

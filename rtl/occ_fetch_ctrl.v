@@ -57,8 +57,8 @@ module occ_fetch_ctrl (
     reg [4:0]  beat_count;
     reg [3:0]  prev_victim;
     reg [3:0]  next_victim;
-    reg        band_seen;
-    reg [3:0]  last_band_frame;
+    reg        frame_seen;
+    reg [3:0]  last_frame;
     reg [6:0]  prev_position;
     reg [6:0]  next_position;
     reg [7:0]  prev_held;
@@ -83,7 +83,7 @@ module occ_fetch_ctrl (
     // Tag write on the last fill beat
     wire [3:0]  fill_victim = fill_next ? next_victim : prev_victim;
     wire [4:0]  fill_slot = {fill_next, fill_victim};
-    wire        clear_tags = decide_band & frame_change;
+    wire        clear_tags = decide & frame_change;
 
     // Next-frame tags keep the block's luma_frame rather than the window's
     // frame number, so the lookup needs no adder in the decision loop.
@@ -268,8 +268,8 @@ module occ_fetch_ctrl (
         if (!rst_n) begin
             prev_victim <= 4'd0;
             next_victim <= 4'd0;
-            band_seen <= 1'b0;
-            last_band_frame <= 4'd0;
+            frame_seen <= 1'b0;
+            last_frame <= 4'd0;
         end else begin
             if (clear_tags) begin
                 prev_victim <= 4'd0;
@@ -280,18 +280,21 @@ module occ_fetch_ctrl (
                 prev_victim <= prev_victim + 4'd1;
             end
 
-            if (decide_band) begin
-                band_seen <= 1'b1;
-                last_band_frame <= d_frame;
+            if (decide) begin
+                frame_seen <= 1'b1;
+                last_frame <= d_frame;
             end
         end
     end
 
     // Frame change of the block in D, registered a cycle ahead like the tags
-    wire [3:0] last_band_frame_next = decide_band ? d_frame : last_band_frame;
-    wire       band_seen_next = band_seen | decide_band;
-    wire       change_hold = ~band_seen_next | (d_frame != last_band_frame_next);
-    wire       change_load = ~band_seen_next | (b_frame != last_band_frame_next);
+    // Every decision counts, windowless ones included, because a frame number
+    // names a new picture after 16 input frames and the tag keys hold only the
+    // number. A change of luma_frame at any decision empties the store.
+    wire [3:0] last_frame_next = decide ? d_frame : last_frame;
+    wire       frame_seen_next = frame_seen | decide;
+    wire       change_hold = ~frame_seen_next | (d_frame != last_frame_next);
+    wire       change_load = ~frame_seen_next | (b_frame != last_frame_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

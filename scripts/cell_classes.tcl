@@ -18,8 +18,8 @@ proc cell_class {inst} {
     if {[[$inst getMaster] isBlock]} { return sram }
     if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} { return fill }
     if {[string match *TAP* $name] || [string match sg13g2_tap* $master] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} { return tap }
-    if {[string match spare_* $name]} { return spare }
     if {[string match sg13g2_antenna* $master]} { return antenna }
+    if {[string match *_spare_* $name]} { return spare }
     if {[string match sg13g2_tie* $master]} { return tie }
     if {[string match sg13g2_*gcp* $master]} { return clock_gate }
     if {[string match sg13g2_dl* $master] && ![string match sg13g2_dlygate* $master]} { return latch }

@@ -34,7 +34,6 @@ step early make early
 step floorplan make check-floorplan
 step scan make scan-flush DB=build/flow/results/ihp-sg13g2/anguilla_occ/ci/3_3_place_gp.odb
 step pins make check-pins DB=build/flow/results/ihp-sg13g2/anguilla_occ/ci/3_3_place_gp.odb
-step spares make check-spares-test DB=build/flow/results/ihp-sg13g2/anguilla_occ/ci/3_3_place_gp.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

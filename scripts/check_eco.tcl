@@ -59,45 +59,6 @@ proc clean {name} {
     return [string map {\\ ""} $name]
 }
 
-# Check for a cell without function
-proc physical_only {master} {
-    set type [$master getType]
-    return [expr {[$master isFiller] || $type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* $type]}]
-}
-
-# Return the revision cell of a base cell, following a rename
-proc current_of {inst} {
-    upvar #0 renamed_to renamed_to block block
-    if {[dict exists $renamed_to [$inst getName]]} {
-        return [dict get $renamed_to [$inst getName]]
-    }
-    return [$block findInst [$inst getName]]
-}
-
-proc tied {net} {
-    set driver [driver_of $net]
-    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
-}
-
-# Return the loads of a net as instance/pin, with renamed base cells under their new names
-proc loads_of {net {names {}}} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set name [[$iterm getInst] getName]
-        if {[dict exists $names $name]} {
-            set name [dict get $names $name]
-        }
-        lappend loads $name/[[$iterm getMTerm] getName]
-    }
-    foreach port [$net getBTerms] {
-        lappend loads [$port getName]
-    }
-    return [lsort $loads]
-}
-
 # Open both databases
 # OpenROAD holds one design, so the base is read into a database of its own
 # beside it. Only odb calls are made on the base.
@@ -115,33 +76,6 @@ odb::read_db $base_db $::env(CHECK_BASE)
 set base [[$base_db getChip] getBlock]
 puts "check_eco: revision $::env(CHECK_ODB)"
 puts "check_eco: base     $::env(CHECK_BASE)"
-
-# Match renamed spare cells
-# A spare renamed in place keeps its database id. A spare of the base that is
-# missing by name is taken as renamed when the revision cell with its id has a
-# new name and the same master, location and orientation.
-set new_by_id {}
-foreach inst [$block getInsts] {
-    if {[$base findInst [$inst getName]] eq "NULL"} {
-        dict set new_by_id [$inst getId] $inst
-    }
-}
-set renamed {}
-set renamed_to {}
-set renamed_names {}
-foreach spare [$base getInsts] {
-    if {![string match spare_* [$spare getName]] || [$block findInst [$spare getName]] ne "NULL"
-            || ![dict exists $new_by_id [$spare getId]]} {
-        continue
-    }
-    set now [dict get $new_by_id [$spare getId]]
-    if {[place_of $now] eq [place_of $spare]} {
-        dict set renamed [$now getName] $spare
-        dict set renamed_to [$spare getName] $now
-        dict set renamed_names [$spare getName] [$now getName]
-    }
-}
-puts "check_eco: [dict size $renamed] spare cells renamed in place"
 
 # SRAM macros
 section "SRAM macros" {
@@ -166,36 +100,6 @@ section "SRAM macros" {
     }
     show $bad
     result [expr {$count > 0 && ![llength $bad]}] "$count SRAM macros in the base, [llength $bad] changed"
-}
-
-# Base layers
-# A metal-only revision keeps every cell of the base, fill and antenna cells
-# included, with its master, location and orientation, and adds none.
-section "base layers" {
-    set bad {}
-    set count 0
-    set changed 0
-    foreach inst [$base getInsts] {
-        incr count
-        set now [current_of $inst]
-        if {$now eq "NULL"} {
-            lappend bad "[clean [$inst getName]] is removed, was [describe $inst]"
-            incr changed
-        } elseif {[place_of $now] ne [place_of $inst]} {
-            lappend bad "[clean [$inst getName]] is [describe $now], was [describe $inst]"
-            incr changed
-        }
-    }
-    set added 0
-    foreach inst [$block getInsts] {
-        if {[$base findInst [$inst getName]] eq "NULL" && ![dict exists $renamed [$inst getName]]} {
-            lappend bad "[clean [$inst getName]] is new, [describe $inst]"
-            incr added
-        }
-    }
-    show $bad
-    result [expr {$count > 0 && !$changed && !$added}] \
-        "$count cells in the base, $changed removed or changed, $added new"
 }
 
 # Power grid
@@ -266,13 +170,33 @@ section "pass-through flops" {
 }
 
 # New flops
-# A new flop must be a spare flop renamed in place, and must stay on the
-# spare's leaf, which the base tree already drove.
+# A new flop must be a spare renamed in place. Renaming keeps the database
+# id, so the spare is found as the missing one with the same id. The flop
+# must stay on the spare's leaf, which the base tree already drove.
+proc renamed_from {inst} {
+    upvar #0 missing_spares candidates
+    foreach spare $candidates {
+        if {[$spare getId] == [$inst getId]} {
+            return $spare
+        }
+    }
+    return NULL
+}
+
 section "new flops" {
+    set missing_spares {}
+    foreach unit {u_config u_fetch_ctrl} {
+        for {set index 0} {[set spare [$base findInst ${unit}_spare_flop_$index]] ne "NULL"} {incr index} {
+            if {[$block findInst [$spare getName]] eq "NULL"} {
+                lappend missing_spares $spare
+            }
+        }
+    }
+
     set fanout_limit 8
     set bad {}
     set count 0
-    set from_spares 0
+    set renamed 0
     foreach inst [$block getInsts] {
         if {![is_flop [$inst getMaster]] || [$base findInst [$inst getName]] ne "NULL"} {
             continue
@@ -312,112 +236,36 @@ section "new flops" {
         }
 
         # Compare with the spare it replaces
-        if {![dict exists $renamed [$inst getName]]} {
-            lappend bad "$name is not a spare flop renamed in place"
+        set spare [renamed_from $inst]
+        if {$spare eq "NULL"} {
+            lappend bad "$name is not a renamed spare flop"
             continue
         }
-        set spare [dict get $renamed [$inst getName]]
-        incr from_spares
+        incr renamed
         set old_clock [[$spare findITerm CLK] getNet]
         set old_driver [expr {$old_clock eq "NULL" ? "NULL" : [driver_of $old_clock]}]
         set old_buffer [expr {$old_driver eq "NULL" ? "" : [[$old_driver getInst] getName]}]
         if {$old_clock eq "NULL" || [$old_clock getName] ne [$clock getName] || $old_buffer ne $buffer} {
             set was [expr {$old_clock eq "NULL" ? "no clock" : "[clean [$old_clock getName]] from $old_buffer"}]
-            lappend bad "$name left the leaf of [clean [$spare getName]] ($was), now $leaf"
+            lappend bad "$name left the leaf of [$spare getName] ($was), now $leaf"
         } else {
-            puts "  $name from [clean [$spare getName]] on $leaf"
+            puts "  $name from [$spare getName] on $leaf"
         }
     }
     show $bad
-    result [expr {![llength $bad]}] "$count new flops, $from_spares renamed spares, [llength $bad] problems"
-}
-
-# Spare cells
-# A spare is used when a pin that its tie cell held is on another net, or when
-# an output drives other loads than in the base. Loads are compared, not
-# counted, because a spare flop already drives the next flop of its chain.
-section "spare cells" {
-    set count 0
-    set used {}
-    set used_masters {}
-    set left {}
-    foreach spare [$base getInsts] {
-        set master [[$spare getMaster] getName]
-        if {![string match spare_* [$spare getName]] || [string match sg13g2_tie* $master]} {
-            continue
-        }
-        incr count
-        set name [clean [$spare getName]]
-        set now [current_of $spare]
-        if {$now eq "NULL"} {
-            lappend used "$name ($master) is removed"
-            dict incr used_masters $master
-            continue
-        }
-        if {[$now getName] ne [$spare getName]} {
-            append name " as [clean [$now getName]]"
-        }
-
-        # Compare each pin with the base
-        set inputs {}
-        set outputs {}
-        foreach iterm [$spare getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            set now_net [[$now findITerm $pin] getNet]
-            if {[$iterm isInputSignal] && $net ne "NULL" && [tied $net]
-                    && ($now_net eq "NULL" || [$now_net getName] ne [$net getName])} {
-                lappend inputs $pin
-            }
-            if {[$iterm isOutputSignal]} {
-                set before [expr {$net eq "NULL" ? {} : [loads_of $net $renamed_names]}]
-                set after [expr {$now_net eq "NULL" ? {} : [loads_of $now_net]}]
-                if {$before ne $after} {
-                    lappend outputs "$pin fans out to [llength $after], [llength $before] in the base"
-                }
-            }
-        }
-        set changes $outputs
-        if {[llength $inputs]} {
-            set changes [linsert $changes 0 "[join [lsort $inputs] {, }] off the tie"]
-        }
-        if {[llength $changes]} {
-            lappend used "$name ([[$now getMaster] getName]): [join $changes {; }]"
-            dict incr used_masters [[$now getMaster] getName]
-        } else {
-            dict incr left [[$now getMaster] getName]
-        }
-    }
-    if {!$count} {
-        error "no spare_* cells in the base"
-    }
-    foreach line $used {
-        puts "  used $line"
-    }
-    foreach {label masters} [list used $used_masters left $left] {
-        set by_master {}
-        foreach master [lsort [dict keys $masters]] {
-            lappend by_master "$master [dict get $masters $master]"
-        }
-        puts "  $label by master: [join $by_master {, }]"
-    }
-    result 1 "$count spare cells in the base, [llength $used] used, [expr {$count - [llength $used]}] left"
+    result [expr {![llength $bad]}] "$count new flops, $renamed renamed spares, [llength $bad] problems"
 }
 
 # Changes against the base
-# Cells are matched by name, and fill, decap, antenna, tap and endcap cells
-# are left out. A cell is moved when its location or orientation differs and
-# resized when its master does, and can be both. This gives the sign-off
-# command's frozen figures on release 1.1's revision, whose one added antenna
-# diode the command does not count. A spare renamed in place counts as
-# renamed here, and as one cell added and one removed in those figures.
+# Fillers are left out, since the revision removes and refills them all. The
+# sign-off command judges the counts.
 section "changes" {
     set added 0
     set removed 0
     set moved 0
     set resized 0
     foreach inst [$block getInsts] {
-        if {[physical_only [$inst getMaster]] || [dict exists $renamed [$inst getName]]} {
+        if {[[$inst getMaster] isFiller]} {
             continue
         }
         set old [$base findInst [$inst getName]]
@@ -433,14 +281,12 @@ section "changes" {
         }
     }
     foreach inst [$base getInsts] {
-        if {![physical_only [$inst getMaster]] && [current_of $inst] eq "NULL"} {
+        if {![[$inst getMaster] isFiller] && [$block findInst [$inst getName]] eq "NULL"} {
             incr removed
         }
     }
-    set renames [dict size $renamed]
-    puts "  cells added $added, removed $removed, renamed $renames, moved $moved, resized $resized"
-    puts "  sign-off figures: cells_added [expr {$added + $renames}], cells_removed [expr {$removed + $renames}],\
-        cells_resized $resized, cells_moved $moved"
+    puts "  cells added $added, removed $removed, moved $moved, resized $resized"
+    puts "  a renamed spare counts as one added and one removed"
 }
 
 puts ""

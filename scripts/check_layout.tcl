@@ -512,86 +512,94 @@ proc scan_loads {iterm} {
 }
 
 # Spare cells
-# A revision wires spares into its logic, so its database is not judged here
-# (CHECK_SPARES=0), and scripts/check_eco.tcl reports the spares it used. The
-# reach of the clusters is measured by scripts/check_spares.tcl.
+# The band threshold revision takes its logic from the spares and moves the
+# compare gates beside the decision registers, so its database is not judged
+# here (CHECK_SPARES=0); scripts/check_eco.tcl checks its new flops instead.
 section "spare cells" {
     if {![setting CHECK_SPARES 1]} {
         puts "NOT JUDGED  spare cells, a revision that uses them (CHECK_SPARES=0)"
         lappend ::not_judged "spare cells"
-    } else {
-        source [file join $script_dir .. flow spares.tcl]
-
-        # Group the spare cells by cluster
-        set spare_clusters {}
+    } elseif {[judge_tree "spare cells"]} {
+        set limit 150.0
+        set largest 0.0
+        set flop_total 0
+        set gate_total 0
         set problems {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![string match spare_* $name]} {
-                continue
-            }
-            if {[regexp {^spare_([0-9]+)_tie$} $name -> index]} {
-                dict lappend spare_clusters $index [list tie 0 $inst]
-            } elseif {[regexp {^spare_([0-9]+)_(.+)_([0-9]+)$} $name -> index function number]} {
-                dict lappend spare_clusters $index [list $function $number $inst]
-            } else {
-                lappend problems "$name does not follow spare_N_<function>_<k>"
-            }
-        }
-        if {![dict size $spare_clusters]} {
-            error "no spare cells found"
-        }
+        foreach unit {u_config u_fetch_ctrl} {
 
-        # Judge each cluster against the mix, with its gates tied and dont_touch
-        set wanted [dict create tie 1 {*}$::spare_mix]
-        set complete 0
-        set gates 0
-        set spare_flops {}
-        foreach index [lsort -integer [dict keys $spare_clusters]] {
-            set tie_net spare_${index}_tie_net
-            set found {}
-            foreach member [dict get $spare_clusters $index] {
-                lassign $member function number inst
+            # Find the unit's flops, their centroid and their clock
+            set x 0.0
+            set y 0.0
+            set count 0
+            set clocks {}
+            foreach inst [$block getInsts] {
+                if {![string match $unit.* [$inst getName]] || [kind_of [$inst getMaster]] ne "flop"} {
+                    continue
+                }
+                lassign [$inst getLocation] flop_x flop_y
+                set x [expr {$x + $flop_x}]
+                set y [expr {$y + $flop_y}]
+                incr count
+                dict set clocks [dict get [clock_net_of [$inst findITerm CLK]] clock] 1
+            }
+            if {!$count} {
+                error "no flops found in $unit"
+            }
+            set x [expr {$x / $count}]
+            set y [expr {$y / $count}]
+            set clocks [dict keys $clocks]
+            set unit_clock [lindex $clocks 0]
+            if {[llength $clocks] != 1 || $unit_clock eq ""} {
+                set names [lmap clock $clocks {expr {$clock eq "" ? "no clock" : $clock}}]
+                lappend problems "$unit flops are clocked from [join $names { and }]"
+            }
+
+            # Judge each spare cell
+            set flops 0
+            set gates 0
+            set unit_largest 0.0
+            set farthest ""
+            foreach inst [$block getInsts] {
                 set name [$inst getName]
-                set master [[$inst getMaster] getName]
-                if {$master ne [expr {$function eq "tie" ? "sg13g2_tielo" : "sg13g2_$function"}]
-                        || ![dict exists $wanted $function] || $number >= [dict get $wanted $function]} {
-                    lappend problems "$name ($master) is not in the mix"
-                    continue
-                }
-                dict incr found $function
-                if {[kind_of [$inst getMaster]] eq "flop"} {
-                    lappend spare_flops [list $index $inst]
-                    continue
-                }
-                if {![$inst isDoNotTouch]} {
-                    lappend problems "$name is not dont_touch"
-                }
-                if {$function eq "tie"} {
-                    set net [[$inst findITerm L_LO] getNet]
-                    if {$net eq "NULL" || [$net getName] ne $tie_net} {
-                        lappend problems "$name does not drive $tie_net"
+                if {[regexp "^${unit}_spare_flop_\[0-9\]+\$" $name]} {
+                    incr flops
+                    set record [clock_net_of [$inst findITerm CLK]]
+                    if {![is_tree_leaf $record]} {
+                        lappend problems "$name CLK is not on a clock leaf"
+                    } elseif {[dict get $record clock] ne $unit_clock} {
+                        lappend problems "$name is clocked from [dict get $record clock], its unit from $unit_clock"
                     }
+                    set scan_in [scan_source [$inst findITerm SCD]]
+                    if {$scan_in eq ""} {
+                        lappend problems "$name SCD is not driven by a flop or scan input"
+                    }
+                    set scan_out [scan_loads [$inst findITerm Q]]
+                    if {![llength $scan_out]} {
+                        lappend problems "$name Q drives no SCD or scan output"
+                    }
+                } elseif {[regexp "^${unit}_spare_\[a-z0-9\]+_\[0-9\]+\$" $name]} {
+                    incr gates
+                } else {
                     continue
                 }
-                incr gates
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $tie_net)} {
-                        lappend problems "$name/[[$iterm getMTerm] getName] is not on $tie_net"
-                    }
+                lassign [$inst getLocation] cell_x cell_y
+                set distance [expr {(abs($cell_x - $x) + abs($cell_y - $y)) / $dbu}]
+                if {$distance > $unit_largest} {
+                    set unit_largest $distance
+                    set farthest $name
+                }
+                if {$distance > $limit} {
+                    lappend problems [format "%s is %.1f um from the flops of %s" $name $distance $unit]
                 }
             }
-            set missing {}
-            dict for {function count} $wanted {
-                if {![dict exists $found $function] || [dict get $found $function] != $count} {
-                    lappend missing $function
-                }
+            if {$flops < 6 || $gates < 20} {
+                lappend problems "$unit has $flops spare flops and $gates spare gates"
             }
-            if {[llength $missing]} {
-                lappend problems "spare_$index lacks [join $missing {, }]"
-            } else {
-                incr complete
-            }
+            puts [format "  %-13s %2d spare flops, %2d spare gates, %4d flops on %s, farthest %.1f um (%s)" \
+                $unit $flops $gates $count $unit_clock $unit_largest $farthest]
+            set largest [expr {max($largest, $unit_largest)}]
+            incr flop_total $flops
+            incr gate_total $gates
         }
         foreach line [lrange $problems 0 9] {
             puts "  $line"
@@ -599,59 +607,9 @@ section "spare cells" {
         if {[llength $problems] > 10} {
             puts "  and [expr {[llength $problems] - 10}] more"
         }
-        result [expr {$complete == [dict size $spare_clusters] && ![llength $problems]}] \
-            "spare clusters: $complete of [dict size $spare_clusters] complete against the mix, $gates gates, [llength $problems] problems with names, ties or dont_touch"
-
-        # Judge the spare flops' data, scan enable and chain
-        set flop_problems {}
-        foreach entry $spare_flops {
-            lassign $entry index inst
-            set name [$inst getName]
-            set data [[$inst findITerm D] getNet]
-            if {$data eq "NULL" || [$data getName] ne "spare_${index}_tie_net"} {
-                lappend flop_problems "$name D is not on spare_${index}_tie_net"
-            }
-            set scan_port [lindex [clock_source [$inst findITerm SCE]] 0]
-            if {$scan_port ne "scan_en"} {
-                lappend flop_problems "$name SCE is not on scan_en"
-            }
-            if {[scan_source [$inst findITerm SCD]] eq ""} {
-                lappend flop_problems "$name SCD is not driven by a flop or scan input"
-            }
-            if {![llength [scan_loads [$inst findITerm Q]]]} {
-                lappend flop_problems "$name Q drives no SCD or scan output"
-            }
-        }
-        foreach line [lrange $flop_problems 0 9] {
-            puts "  $line"
-        }
-        if {[llength $flop_problems] > 10} {
-            puts "  and [expr {[llength $flop_problems] - 10}] more"
-        }
-        result [expr {[llength $spare_flops] && ![llength $flop_problems]}] \
-            "spare flops: [llength $spare_flops] flops, [llength $flop_problems] problems with data, scan enable or chain"
-
-        # Judge the spare flops' clock leaves
-        if {[judge_tree "spare flop clocks"]} {
-            set off_leaf {}
-            foreach entry $spare_flops {
-                set inst [lindex $entry 1]
-                set record [clock_net_of [$inst findITerm CLK]]
-                if {![is_tree_leaf $record]} {
-                    lappend off_leaf "[$inst getName] CLK is not on a clock leaf"
-                } elseif {[dict get $record gate] ne ""} {
-                    lappend off_leaf "[$inst getName] CLK is behind clock gate [string map {\\ ""} [dict get $record gate]]"
-                }
-            }
-            foreach line [lrange $off_leaf 0 9] {
-                puts "  $line"
-            }
-            if {[llength $off_leaf] > 10} {
-                puts "  and [expr {[llength $off_leaf] - 10}] more"
-            }
-            result [expr {![llength $off_leaf]}] \
-                "spare flop clocks: [expr {[llength $spare_flops] - [llength $off_leaf]}] of [llength $spare_flops] on a leaf outside the clock gates"
-        }
+        result [expr {![llength $problems]}] [format \
+            "spare cells: %d flops and %d gates (at least 6 and 20 a unit), largest distance %.1f um, limit %.0f um" \
+            $flop_total $gate_total $largest $limit]
     }
 }
 

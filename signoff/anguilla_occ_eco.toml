@@ -9,13 +9,12 @@ synth = "build/flow/results/ihp-sg13g2/anguilla_occ/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/anguilla_occ/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/anguilla_occ/eco/6_final.gds"
 
-# Base layout that the revision changes on metal and via layers alone
+# Base layout that the revision changes in place
 [frozen]
 start = "build/flow/results/ihp-sg13g2/anguilla_occ/final/6_final.odb"
-keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_config.band_threshold*", "spare_*_sdfrbpq_1_*"]
-reason = "the revision rewires the routed base's spare cells and keeps every cell, fill included, with its master and place, so the base-layer masks and the supply straps on TopMetal1 and TopMetal2 stay; three spare scan flops become the threshold register in place, on their own clock leaves and chains, and take its synthesized names so that equivalence pairs them"
+keep = ["ports", "pins", "outline", "clock_tree"]
+except = ["u_config.band_threshold*", "u_config_spare_flop_*"]
+reason = "the revision is built on the routed base from its spare cells, so ports, pins, outline and the clock tree stay; the three spare flops on the configuration unit's leaves become the threshold register under its synthesized names, on the same leaves"
 
 # Disturbance of the revision
 [[goal]]

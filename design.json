@@ -43,7 +43,8 @@
       "+test=edges",
       "+test=random",
       "+test=bottom",
-      "+test=stall"
+      "+test=stall",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

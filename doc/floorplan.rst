@@ -226,107 +226,6 @@ fast corner needs 969 fewer hold buffers. The target allows 802,285 um2 of
 cells in this core; the base is 5,624 um2 under it, and the band threshold
 revision adds 136 um2 (``runs/area_recovery.rst``).
 
-Spare cells
------------
-
-A change that arrives after the base's masks are made is taken on the metal
-and via layers alone, so the base carries spare cells wherever such a change
-might need them. ``flow/spares.tcl`` places them in clusters after global
-placement, before the scan chains are stitched, so that the spare flops
-join the chains and the clock tree.
-
-Reach
-~~~~~
-
-Every register and every SRAM signal pin has a cluster within 250 um
-(Manhattan). The limit comes from the wire a drive-1 gate can afford. On the
-routed base, at the slow corner, a gate of drive 1 that drives a 130 to 200 um
-hop between clusters takes 0.45 to 0.5 ns, against 0.15 to 0.3 ns beside
-its load, and a drive-2 NAND takes 0.3 ns over 500 um. A change that enters
-its cluster and leaves it again therefore pays about 0.6 ns of wire over a
-local one. Most paths of the 7.5 ns period have that to spare, and the
-decision uses of the band class, among the tightest that a change can
-touch, have 1.7 ns. Counted by a cover of release 1.1's registers and SRAM
-pins, a reach of 150 um takes 76 clusters (about 15,700 um2 of spares, against
-the 5,600 um2 that release 1.1 left under the 52% bound), 250 um takes 33 and
-300 um takes 28, for hops a fifth longer.
-
-The clusters are chosen from a grid over the free rectangles of the core,
-which are cut at the SRAMs' and the corridor fences' edges. Each rectangle is
-split into the fewest cells whose half width plus half height is a fraction
-of the reach, with a candidate at each centre. The candidate that reaches the
-most registers and SRAM pins not yet reached is taken until all are reached,
-and taken points that the others cover are dropped. The choice is made
-against 230 um, which leaves 20 um for legalization and repair to move the
-registers, on eight grids from a half to a fifth of the reach, and the
-fewest clusters are kept. On release 1.1's placement that is 37.
-
-A spare flop takes the clock and reset of the nearest register whose clock
-is not gated and whose reset is synchronized, so it lands on a leaf there and
-never on a raw reset. Its data input is tied low and its scan enable is
-``scan_en``. Spare gates and diodes have every input on the cluster's tie-low
-cell and are ``dont_touch``, so repair leaves them alone. The flops stay
-free, since the tree builder stops at a ``dont_touch`` sink.
-
-Mix
-~~~
-
-Each cluster holds 16 cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 10 65
-
-   * - master
-     - count
-     - use
-   * - ``sg13g2_sdfrbpq_1``
-     - 1
-     - a new state bit, a flag or a register field, on a clock leaf and a scan chain
-   * - ``sg13g2_inv_1``
-     - 2
-     - polarity of a register output or of a new term
-   * - ``sg13g2_nand2_1``
-     - 2
-     - general logic, and the majority terms of a magnitude compare
-   * - ``sg13g2_nand2_2``
-     - 1
-     - a term that drives a long wire or several decision inputs
-   * - ``sg13g2_nor2_1``
-     - 1
-     - general logic
-   * - ``sg13g2_and2_1``
-     - 1
-     - gating of an existing decision term or enable
-   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
-     - select and load terms in the form that ``occ_config``'s register bits use, or a NOR or NAND with two inputs joined
-   * - ``sg13g2_xor2_1``
-     - 1
-     - equality and magnitude compares of a field against a register
-   * - ``sg13g2_mux2_1``
-     - 1
-     - a register's hold or a select
-   * - ``sg13g2_buf_4``
-     - 1
-     - a wire to a far cluster, or a new load on a weak driver
-   * - ``sg13g2_antennanp``
-     - 2
-     - a diode for a rerouted net over the antenna rule
-   * - ``sg13g2_tielo``
-     - 1
-     - ties every input above
-
-The mix follows the kinds of change that the block's decision, configuration
-and result logic take. A change in the fetch decision gates or qualifies a
-decision term (an AND, OAI or AOI at the term's sinks), often with a compare
-of a field against a threshold (XOR and majority terms). One in the
-configuration adds a register field with its load (a flop and a multiplexer
-or an AOI a bit). One in the result queue adds a completion or flag term per
-entry. Buffers and a drive-2 NAND carry a term to a cluster 250 um away, and
-the diodes let a metal-only change mend an antenna, since it cannot add one.
-A larger change takes spares from two or three clusters.
-
 Bands
 -----
 
@@ -482,6 +381,53 @@ The SRAM supplies are upright Metal4 pins, ``VDD!`` over the lower third and
 both stretches and every ``VSS!`` pin, and TopMetal1 joins them. TopMetal2 is
 left to the chip.
 
+Spare cells
+-----------
+
+The base carries spare cells beside ``occ_config`` and ``occ_fetch_ctrl``,
+the units that the band threshold revision changes. ``flow/spares.tcl`` adds
+them in ``flow/place.tcl`` after global placement and before the scan chains
+are stitched, so the spare flops join the chains and the clock tree like any
+other register. Each unit gets the same set, placed around the centroid of
+the unit's own flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - cells a unit
+   * - ``sg13g2_sdfrbpq_1``
+     - 6
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 4 each
+   * - ``sg13g2_mux2_1``
+     - 3
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_and2_1``
+     - 2 each
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_tielo``
+     - 1
+
+The flops are named ``<unit>_spare_flop_<n>``, the gates
+``<unit>_spare_<function>_<n>`` (``u_fetch_ctrl_spare_nor2_0``) and the tie
+cell ``<unit>_spare_tie``, which drives ``<unit>_spare_tie_net``.
+``scripts/check_layout.tcl`` and ``scripts/check_eco.tcl`` find the spares by
+these names.
+
+A spare flop takes the clock and reset of one of the unit's flops and its
+scan enable from ``scan_en``, so the tree builder hangs it on a leaf beside
+the unit. Its data input is on the tie net, and so is every input of a spare
+gate. After the supplies are connected the spare gates are made
+``dont_touch``, so that repair and sizing leave them alone. The flops are
+not, because the tree builder must reach them. Tie sharing
+(``flow/ties.tcl``) skips the spare tie cells.
+
+A wider plan, with clusters over the whole standard-cell area for a change on
+metal and via layers alone, is part of the flow of commit ``7e97a31``. The
+revision script and the checks that use it are kept in ``eco/metal_only`` and
+run with that flow (``runs/metal_eco.rst``).
+
 Scan and clock tree
 -------------------
 
@@ -490,8 +436,6 @@ After global placement the scan flops are stitched by location into eight
 flops (revision 4, with the twelve spare flops). The order is a serpentine over
 40 um strips, cut into equal parts, and no chain ends on a synchronizer's
 first stage.
-
-The spare flops join the chains like any other register (below).
 
 The clock tree uses leaves of at most six sinks. On the leaves that serve
 ``occ_config`` and ``occ_fetch_ctrl`` the tree builder's dummy load is removed,

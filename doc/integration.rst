@@ -232,10 +232,10 @@ beat offered while no request is outstanding is not accepted. The response is
 exactly 32 beats in order, beat ``b`` holding the left (even ``b``) or right
 (odd ``b``) half of window row ``b >> 1``.
 
-The address names the input frame, so the responder does not need to track
-frame changes. It must keep input frames ``luma_frame`` and
-``luma_frame + 1`` of every frame readable until that frame's last result has
-left the block.
+The address names the input frame modulo 16. The block keeps fetched windows
+across frames with the same ``luma_frame`` and asks for a window again only on
+a miss, so the responder may give a frame number a new picture only when
+:doc:`interface` ("Window requests and returns") allows it.
 
 The specification's throughput of 22.8 cycles a block needs a responder
 latency of at most 29 cycles from the request transfer to the first beat,
@@ -309,24 +309,24 @@ Metal5. The chip must route nothing across the block below TopMetal2.
 
 The specification's static IR drop limit of 3% per rail covers the block and
 the chip grid together, because their drops add. The block's own share is its
-drop from the TopMetal1 pins to the cells. Sign-off measured 0.23% (2.7 mV)
-on revision 5's recorded layout (run record ``runs/closing_rev5.rst``), which
-leaves 2.77% for the chip grid up to those pins. The same run gives 68.3 mW on
-the sustained workload, and the band threshold revision 66.9 mW at a
-threshold of 4.
+drop from the TopMetal1 pins to the cells, which sign-off measures on each
+revision, and the chip grid up to those pins may take the rest of the 3%.
+Sign-off also gives the power of each revision on its sustained workload, the
+``workload`` case for the base and ``eco_workload`` (a threshold of 4) for the
+band threshold revision.
 
 Fill
 ~~~~
 
-The block's GDS carries filler cells and no fill shapes. Against the kit's
-density rules, which sign-off's configuration leaves out, both revisions
-stand at 29.84% Activ (at least 35%), 25.86% Metal1, 13.79% Metal2, 20.2%
-Metal3, 11.8% Metal4, 10.1% Metal5 and 5.70% TopMetal1 (each at least 35%,
-TopMetal1 at least 25%), and nothing on TopMetal2 (``runs/density_probe.rst``).
-The chip's fill must bring these up over the block. Only 8.5% of the die is
-outside every cell; the filler cells, 39% of the die, hold no device layer,
-so Activ fill has to go over them to reach 35%. Extraction for the block's
-timing excludes fill: re-time the block with the chip's fill in place.
+The block's GDS carries filler cells and no fill shapes, and sign-off's
+configuration leaves the kit's density rules out. ``make density`` measures a
+revision's GDS against them (``DENSITY_OF`` names the revision), and it is
+expected to fail. The chip's fill must bring the block's area up to the kit's
+minimum densities, 35% for Activ and for Metal1 to Metal5 and 25% for
+TopMetal1, and must fill TopMetal2, which the block leaves empty. Almost all
+of the die is covered by cells, and the filler cells hold no device layer, so
+Activ fill has to go over them. Extraction for the block's timing excludes
+fill, so you re-time the block with the chip's fill in place.
 
 Scan
 ----
@@ -378,13 +378,14 @@ Band threshold revision
 The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
 from the vector edge alone, without windows. It waits for picture-quality
 approval. The base ships without it, and both are delivered. The revision
-is made on the routed base by rewiring its spare cells on metal and via
-layers alone, so the base's masks below Metal1 serve both revisions. Ports,
-pins, outline, grid and clock tree stay as in the base, and its pins must pass
-the same check against the same table. The new flops are spare scan flops
-that already sat on the chains, so the chains keep their ports and lengths.
-The masks that differ between the two GDS files are given under `Revision
-masks`_.
+is made on the routed base in two rounds. The first takes the threshold
+register and the new logic from the spare cells beside ``occ_config`` and
+``occ_fetch_ctrl``, moves the compare's gates beside the decision registers
+and adds buffers, and the second repairs its timing. At most 400 cells are
+added or moved. Ports, pins, outline, grid and clock tree stay as in the
+base, and its pins must pass the same check against the same table. The new
+flops are spare scan flops that already sat on the chains, so the chains keep
+their ports and lengths.
 
 The difference shows only through the configuration packet's
 ``band_threshold`` field, bits ``[26:24]``:
@@ -424,39 +425,17 @@ rows). To apply a threshold to exactly one frame, you hold its packet back
 until the previous frame's last result has left. If you write 0 into the
 field, both revisions give the same traces, so one driver serves both.
 
-The revision's recorded sign-off ends SIGNOFF PASS: setup +0.120 ns at the
-slow corner, hold +0.042 ns at the fast corner, DRC with the kit's extra
-rules clean, and 26 cells added or moved against at most 400
-(``runs/closing_rev5.rst``).
+The revision is signed off with ``signoff/anguilla_occ_eco.toml``, which
+holds it to the base's limits and counts its cells added and moved against
+the limit of 400.
 
 Revision masks
 ~~~~~~~~~~~~~~
 
-A revision made on metal and via layers alone changes only the masks below.
-You can compare any two GDS files of the block with ``make mask-diff``,
-which fails if a layer other than a metal or via layer differs. On the
-metal-only revision of the ``d948c3a`` base (not signed off,
-``runs/metal_eco.rst``) the XOR of the two GDS files was:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mask
-     - changed area (um2)
-   * - Metal1, Via1
-     - 1.5, 8.5
-   * - Metal2, Via2
-     - 643.7, 24.6
-   * - Metal3, Via3
-     - 2,002.1, 5.2
-   * - Metal4, Via4
-     - 842.6, 1.6
-   * - Metal5
-     - 394.8
-
-Activ, GatPoly, Cont, the wells and implants, TopVia1 and TopMetal1 are
-the base's, so the chip takes the base's masks for those and the
-revision's for the nine above.
+The revision adds, moves and resizes standard cells, so its GDS differs from
+the base's on device layers (Activ, GatPoly and Cont among them) as well as on
+the metal and via layers. It does not reuse the base's masks, and a chip that
+takes the revision is made from the revision's own GDS with a full mask set.
 
 Hand-off views
 --------------
@@ -464,9 +443,8 @@ Hand-off views
 ``make views`` writes the views of the finished base into
 ``build/views/base`` and those of the band threshold revision, which ``make
 eco-layout`` builds in the flow variant ``eco``, into ``build/views/eco``
-(``scripts/views.sh``). Both sets were written from the layouts of
-``runs/closing_rev5.rst``. The two LEF files are equal byte for byte, and
-the two Liberty files list the same pins.
+(``scripts/views.sh``). The two revisions have the same ports, pins and
+outline, so their LEF and Liberty views list the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +480,5 @@ Each Liberty view is written in a session of its own. With several corners
 loaded in one session, the fast view took the slow corner's clock-to-output.
 If you regenerate the views, keep to one corner in each session.
 
-The views carry the block's timing as routed. At sign-off the base meets
-setup by +0.116 ns and hold by +0.018 ns, and the band threshold revision
-setup by +0.120 ns and hold by +0.042 ns (``runs/closing_rev5.rst``).
+The views carry the block's timing as routed, with the setup and hold slack
+that each revision's sign-off reports.

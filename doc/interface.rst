@@ -9,9 +9,10 @@ luma matching. A 144-bit memory read-return bus crosses the block on its own
 clock.
 
 Every handshake is valid/ready. A transfer happens at a rising edge of the
-interface's clock where both valid and ready are high. Every valid and every
-ready output is driven straight from a flip-flop. While the logic behind a port
-is in reset, its ready and valid outputs are low.
+interface's clock where both valid and ready are high. An input valid may fall
+again before its transfer. Every valid and every ready output is driven
+straight from a flip-flop. While the logic behind a port is in reset, its
+ready and valid outputs are low.
 
 Ports
 -----
@@ -246,9 +247,18 @@ window, the left half (pixels 0 to 7) for even ``b`` and the right half
 ``[8x + 7 : 8x]``.
 
 The responder runs on ``core_clk`` and is reset by ``core_rst_n``, so no beat
-of a request accepted before a core reset is delivered after it. It must
-still serve input frames ``luma_frame`` and ``luma_frame + 1`` of a frame
-until that frame's last result has left.
+of a request accepted before a core reset is delivered after it.
+
+Windows stay resident across frames with the same ``luma_frame``, and a
+window is requested again only when it misses. The responder must therefore
+return the same pictures for input frames ``luma_frame`` and
+``luma_frame + 1`` across consecutive frames that carry blocks with the same
+``luma_frame``, until the last result of the last of those frames has left.
+It may give one of these frame numbers a new picture once that result has
+left and a frame with at least one block and a different ``luma_frame`` has
+followed. A frame without a complete row (height 0, or closed by a packet
+inside its first row) carries no block and does not count, so the run of
+frames with the same ``luma_frame`` goes on across it.
 
 The throughput figure assumes that the responder's latency, from the request
 transfer to the first return beat, is at most 29 cycles. The sustained workload
@@ -313,10 +323,10 @@ A block of class 2 or 3 whose ``width`` is less than ``band_threshold`` in
 its decision cycle is a narrow band block. It is decided like a block of
 class 0 or 1: it waits on the same conditions, is then taken, and can be
 transferred from cycle ``t + 2``. It reads no window, sends no request and
-starts no pass. It does not count as a band block for the tag clear either,
-so the tags and the ``luma_frame`` of the last band block decided stay as
-they were. A threshold of 0 turns the revision off, and the ports then show
-exactly the base's traces.
+starts no pass. Like every decision it counts for the tag clear (see
+`Ordering where requests meet`_), so a narrow band block with a new
+``luma_frame`` clears the tags. A threshold of 0 turns the revision off, and
+the ports then show exactly the base's traces.
 
 The result of a narrow band block holds the ``column``, ``row``, ``class``,
 ``normal``, ``width`` and ``luma_frame`` of the base, with these pixels:
@@ -437,6 +447,6 @@ Ordering where requests meet
    * - result back-pressure during a pass or a fill
      - blocks enter the result queue at the decision; with four entries waiting, the decision waits and the front end holds
    * - frame change with windows resident
-     - every tag carries the input frame number; in addition all tags are cleared when a band block with a new ``luma_frame`` reaches the decision, after every older block's fill has finished
+     - every tag names the input frame of its window. All tags are cleared at a decision whose ``luma_frame`` differs from that of the decision before it, and at the first decision after a core reset, whatever the class of the block. The clear comes after every older block's fill has finished. A band block decided in that cycle sees no hit, so it fetches both of its windows.
    * - core reset during a window fill
      - the fill is abandoned, the tags are cleared, and the responder drops the rest of the burst

@@ -193,6 +193,9 @@ The queue cannot be full during a fill, since only a decision adds an entry
 and a decision that misses needs a free entry. The ``backpressure`` case holds
 the queue at three entries with the output register full while fills run.
 
-Every tag in a pair always carries the ``luma_frame`` of the last band block
-decided, because the tags are cleared whenever it changes. No stimulus can
-therefore show whether the frame number takes part in the tag compare.
+A decision whose ``luma_frame`` differs from that of the decision before it
+clears every tag, whatever the class of its block, and a band block decided
+then sees no hit. Every valid tag therefore belongs to the ``luma_frame`` of
+the last block decided, with windows of input frame ``luma_frame`` in the
+previous pair and of ``luma_frame + 1`` in the next. No stimulus can show
+whether the frame number takes part in the tag compare.

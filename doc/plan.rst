@@ -254,11 +254,13 @@ In a cycle when D holds a block, the decision waits if a pass is in its cycles
 1 to 15, a request is pending, a fill is running, or the result queue holds
 four entries. Otherwise it decides in that cycle:
 
+- If no block has been decided since reset, or the block's ``luma_frame``
+  differs from that of the previous decision, every tag is treated as invalid
+  in this cycle, and at its end all tags are cleared and both victim pointers
+  return to 0. Blocks of every class count, because the 4-bit frame number in
+  a tag names a new picture 16 input frames later, and only the clear keeps an
+  old tag from matching it.
 - A block of class 0 or 1 is taken and enters the result queue complete.
-- For a band block, if no band block has been decided since reset, or its
-  ``luma_frame`` differs from that of the last band block decided, every tag is
-  treated as invalid in this cycle, and at its end all tags are cleared and
-  both victim pointers return to 0.
 - A band block whose two windows hit (previous window ``(luma_frame, ty, tx)``
   in the previous pair, next window ``(luma_frame + 1, ty, tx)`` in the next
   pair) is taken. Its pass starts in this cycle, and it enters the result
@@ -464,7 +466,8 @@ The base keeps room for it. The packet field is already decoded, and
 ``occ_config`` already holds the register, which synthesis removes from the
 base because nothing reads it. The fetch loop keeps margin for one more term,
 the clock leaves that serve ``occ_config`` and ``occ_fetch_ctrl`` have at most
-six sinks, and spare cells stand within 250 um of every register.
+six sinks, and spare cells (six scan flops and 22 gates) sit beside each of
+the two units.
 
 Logic
 ~~~~~
@@ -487,9 +490,12 @@ The revision changes three files:
 Both operands of the compare come from registers, so it settles beside the
 tag selection and adds one gate to the loop's band term. With ``band_block``
 low the decision takes the block as it takes a block of class 0 or 1, so the
-window read, the request, the pass start and the tag clear all drop out with
-no further change. The new logic is the three flops of the threshold and
-about a dozen gates. Result bit 91 stays 0, since the patch adds no flag there.
+window read, the request and the pass start drop out with no further change.
+The decision still counts for the tag clear, as every decision does. The new
+logic is the three flops of the threshold and about a dozen gates. Result bit
+91 stays 0. A flag there would need a flop in each of the four queue entries
+and in the output register, in the east column, where the base has no spare
+cells.
 
 A narrow band block takes 4 cycles, as a block outside a band does. On the
 sustained workload with a threshold of 4, 321 of its 816 band blocks are
@@ -499,23 +505,36 @@ instead of 20.58.
 Layout change
 ~~~~~~~~~~~~~
 
-The revision is made on the routed base on metal and via layers alone, so
-that the base's masks below Metal1 are used again. Every cell of the base,
-fill included, keeps its master, place and orientation, and the new logic is
-wired from spare cells (``doc/floorplan.rst``, "Spare cells") by
-``eco/band_threshold.tcl`` in one round of ``flow/eco.tcl`` with
-``ECO_METAL_ONLY=1``. The threshold register takes the three spare flops
-nearest the ``d_width`` registers on ``core_clk`` and the configuration
-unit's reset, renamed to the register's synthesized names. Each bit holds
-through a spare multiplexer and loads payload bits 24 to 26 through spare
-buffers beside the payload's drivers. The compare is written so that it fits
-the one cluster nearest ``d_width``: bit 0 on an AOI, bit 1 as a majority of
-two NANDs and an OAI, bit 2 on the XOR and multiplexer. The class meets the
-band test in one OAI and an inverter beside the decision use of ``d_class``
-with the least slack. Nothing is repaired, since a repair would add or resize
-cells, and a net over the antenna rule takes a spare diode
-(``runs/metal_eco.rst``). The result must be proved equivalent to the patched
-RTL.
+The revision is made on the frozen routed base. SRAM placement, pins, grid,
+clock tree and pass-through flops stay, and at most 400 cells are added or
+moved. ``make eco-layout`` runs two rounds of the routed-database stage
+(``flow/eco.tcl``) on the base's final database.
+
+The first round (variant ``eco_edit``, ``ECO_REPAIR=0``) sources
+``eco/band_threshold.tcl``. The threshold register takes three spare scan
+flops beside ``occ_config``, renamed to the register's synthesized names, so
+it keeps their clock leaves and their places on a scan chain. Each bit holds
+through a spare multiplexer and loads payload bits 24 to 26 on the packet
+load, which the script traces from the register bits of ``luma_frame``. The
+compare and the gating of the band class take spare gates of both units.
+Those spares stand at the centre of each unit's flops, far from the decision
+registers ``d_width`` and ``d_class``, so the script moves the compare's gates
+beside ``d_width`` and the gating AND beside ``d_class``, and adds a buffer
+beside each threshold flop that drives the compare alone. Every decision use
+of the band class moves to the gated class. A gate that feeds both a decision
+use and the class that the result reports is copied, and the copy takes the
+decision sinks. The gating AND, the last compare gate and the buffers copied
+on the class net are sized up. Every other cell is locked while the moved and
+new cells are legalized.
+
+The first round times the new nets without wires, so the second round
+(variant ``eco``, ``ECO_REPAIR=timing``) reads the first round's extraction
+and repairs setup and hold again. In both rounds setup is repaired by sizing
+and pin swaps and hold by buffers, every unchanged cell is locked during
+legalization, and only the nets of changed cells and any net left open are
+routed again. Neither round moves a clock sink or sizes the base's drivers
+for slew and capacitance, so the clock tree stays as in the base. The result
+must be proved equivalent to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -532,10 +551,10 @@ RTL.
    * - ``make eco-synth``
      - synthesizes the patched RTL with the base settings in flow variant ``eco``, the reference netlist for equivalence
 
-``signoff/anguilla_occ_eco.toml`` holds the revision to the base's limits
-and keeps ports, pins, outline, clock tree and base layers against the base's
-final database, with the TopMetal straps and their vias held as well. The
-three renamed flops are the only cells that its figures count.
+``signoff/anguilla_occ_eco.toml`` holds the revision to the base's limits,
+keeps ports, pins, outline and clock tree against the base's final database
+with the three renamed spare flops excepted, and bounds
+``cells_added + cells_moved`` at 400.
 
 RTL freeze
 ----------

@@ -35,7 +35,8 @@
       "+test=eco_workload",
       "+test=eco_widths",
       "+test=eco_change",
-      "+test=eco_reset"
+      "+test=eco_reset",
+      "+test=eco_wrap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,7 @@
 # Band threshold cases
 
-from cases import BACKGROUND, Stream, blank, edges_field, paint, workload_field
-from occ_model import COLUMNS, Case, simulate, statistics
+from cases import BACKGROUND, QUIET, Stream, blank, edges_field, paint, settle, workload_field, wrap_field
+from occ_model import COLUMNS, Case, request_address, simulate, statistics
 
 THRESHOLDS = (1, 4, 7)
 WIDE = (16, 32, 48)
@@ -31,16 +31,6 @@ def width_field(widths):
     return field
 
 
-def settle(stream, latency):
-    """Hold the source back until every block sent so far has left, with beats of an unknown kind."""
-    probe = simulate(Case("probe", "", list(stream.beats), latency=latency), revision="eco")
-    cycles = probe.last_cycle - probe.beat_cycles[-1] + 8
-    while cycles > 0:
-        gap = min(cycles, 4000)
-        stream.raw(0x2_0000_0000, gap=gap)
-        cycles -= gap + 1
-
-
 # Widths around the threshold
 
 def eco_widths():
@@ -48,12 +38,12 @@ def eco_widths():
     for index, threshold in enumerate(THRESHOLDS):
         stream.packet(phase=PHASE, edge_threshold=2, height=3, luma_frame=index, band_threshold=threshold)
         stream.rows(width_field((threshold - 1, threshold, threshold + 1)))
-        settle(stream, 6)
+        settle(stream, 6, revision="eco")
 
     # Set each upper width bit alone, so that the compare must read every bit
     stream.packet(phase=PHASE, edge_threshold=2, height=3, luma_frame=3, band_threshold=7)
     stream.rows(width_field(WIDE))
-    settle(stream, 6)
+    settle(stream, 6, revision="eco")
 
     # Mix every normal and both classes under a middle threshold
     stream.packet(phase=7, edge_threshold=12, height=3, luma_frame=9, band_threshold=4)
@@ -76,15 +66,15 @@ def eco_change():
     # Leave the windows of luma frame 3 resident, then classify frame 4 without windows
     stream.packet(phase=8, edge_threshold=12, height=2, luma_frame=3)
     stream.rows(static_field())
-    settle(stream, 10)
+    settle(stream, 10, revision="eco")
     stream.packet(phase=8, edge_threshold=12, height=2, luma_frame=4, band_threshold=7)
     stream.rows(static_field())
-    settle(stream, 10)
+    settle(stream, 10, revision="eco")
 
     # Frame 3 again must fetch anew, since the decisions of frame 4 cleared the tags
     stream.packet(phase=8, edge_threshold=13, height=2, luma_frame=3)
     stream.rows(static_field())
-    settle(stream, 10)
+    settle(stream, 10, revision="eco")
 
     # Send packets straight after the rows, so that each frame ends under the next threshold
     for luma_frame, threshold in ((6, 0), (7, 7), (8, 2)):
@@ -146,7 +136,36 @@ def eco_reset():
                 stream.beats, latency=latency, core_resets=((start, length),))
 
 
-CASES = (eco_widths, eco_change, eco_workload, eco_reset)
+# Tag clear after the frame number wraps, with narrow bands only in between
+
+WRAP_THRESHOLD = 7
+
+
+def eco_wrap():
+    stream = Stream()
+
+    # Fetch the windows of luma frame 0, every band at or above the threshold
+    stream.packet(phase=8, edge_threshold=10, height=2, luma_frame=0, band_threshold=WRAP_THRESHOLD)
+    stream.rows(wrap_field((0, 96, 700)))
+    settle(stream, 16, revision="eco")
+
+    # Step through frame numbers 1 to 15 with bands of width 2 at columns 99 and 100
+    field = blank(1, background=QUIET)
+    paint(field, 0, 100, 1, COLUMNS, (-16, 0, 700))
+    for luma_frame in range(1, 16):
+        stream.packet(phase=8, edge_threshold=10, height=1, luma_frame=luma_frame,
+                      band_threshold=WRAP_THRESHOLD)
+        stream.rows(field)
+        settle(stream, 16, revision="eco")
+
+    # Return to frame number 0, which now names another picture
+    stream.packet(phase=8, edge_threshold=10, height=2, luma_frame=0, band_threshold=WRAP_THRESHOLD)
+    stream.rows(wrap_field((0, 96, 700)))
+    return Case("eco_wrap", "frame number 0 again after fifteen frames of narrow bands only",
+                stream.beats, latency=16)
+
+
+CASES = (eco_widths, eco_change, eco_workload, eco_reset, eco_wrap)
 
 
 # Goals that each case must reach in the model
@@ -239,6 +258,34 @@ def eco_reset_goals(case, trace):
     ]
 
 
+def eco_wrap_goals(case, trace):
+    # Frames 0 and 16 carry equal configurations, so tell them apart by identity
+    frames = [id(config) for _, config in trace.packets]
+    numbers = [config.luma_frame for _, config in trace.packets]
+    decisions = {}
+    for cycle, block, outcome in trace.decisions:
+        decisions.setdefault(id(block.config), []).append((cycle, block, outcome))
+    band = {frame: [entry for entry in entries if entry[1].band] for frame, entries in decisions.items()}
+    requested = dict(trace.requests)
+    opening = band.get(frames[0], [])
+    narrow = [band.get(frame, []) for frame in frames[1:16]]
+    closing = band.get(frames[16], [])
+    first_cycle, first_block, first_outcome = closing[0] if closing else (0, None, "")
+    return [
+        ("frame 0 band blocks all decided with windows",
+         bool(opening) and all(outcome != "windowless" for _, _, outcome in opening)
+         and any(outcome.startswith("miss") for _, _, outcome in opening)),
+        ("frames 1 to 15 take frame numbers 1 to 15", numbers[1:16] == list(range(1, 16))),
+        ("frames 1 to 15 have band blocks of width 2 at columns 99 and 100 only, all windowless",
+         all(sorted((block.column, block.width) for _, block, _ in entries) == [(99, 2), (100, 2)]
+             and all(outcome == "windowless" for _, _, outcome in entries) for entries in narrow)),
+        ("frame 16 has frame 0's luma_frame", numbers[16] == numbers[0]),
+        ("frame 16 first band decision misses and requests its previous window",
+         first_outcome == "miss previous"
+         and requested.get(first_cycle + 1) == request_address(*first_block.windows[0])),
+    ]
+
+
 def eco_workload_notes(case, trace):
     base = simulate(workload_case(0), revision="eco")
     saved = len(base.requests) - len(trace.requests)
@@ -253,6 +300,7 @@ GOALS = {
     "eco_change": eco_change_goals,
     "eco_workload": eco_workload_goals,
     "eco_reset": eco_reset_goals,
+    "eco_wrap": eco_wrap_goals,
 }
 
 NOTES = {

@@ -9,6 +9,7 @@ source [file join $::occ_flow ties.tcl]
 # buffer_ports skipped under the constants
 if {[env_var_equals GPL_TIMING_DRIVEN 1]} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_dont_touch [get_nets {core_rst_sync_n mem_rst_sync_n}]
     buffer_ports -inputs
 }
 

@@ -2,7 +2,7 @@
 
 import random
 
-from occ_model import COLUMNS, Case, config_beat, simulate, statistics, vector_beat
+from occ_model import COLUMNS, Case, config_beat, request_address, simulate, statistics, vector_beat
 
 BACKGROUND = (8, -4, 150)
 
@@ -40,6 +40,16 @@ def paint(field, top, left, bottom, right, vector):
 
 def offset(vector, dx, dy, err):
     return (vector[0] + dx, vector[1] + dy, err)
+
+
+def settle(stream, latency, revision="base"):
+    """Hold the source back until every block sent so far has left, with beats of an unknown kind."""
+    probe = simulate(Case("probe", "", list(stream.beats), latency=latency), revision=revision)
+    cycles = probe.last_cycle - probe.beat_cycles[-1] + 8
+    while cycles > 0:
+        gap = min(cycles, 4000)
+        stream.raw(0x2_0000_0000, gap=gap)
+        cycles -= gap + 1
 
 
 # Sustained workload
@@ -281,6 +291,49 @@ def tagclear():
                 stream.beats, latency=10)
 
 
+# Tag clear after the frame number wraps
+
+QUIET = (0, 0, 50)
+
+
+def wrap_field(vector=(0, 64, 700)):
+    field = blank(2, background=QUIET)
+    paint(field, 1, 0, 2, 20, vector)
+    return field
+
+
+def wrap():
+    stream = Stream()
+
+    # Fetch the windows of luma frame 6
+    stream.packet(phase=8, edge_threshold=10, height=2, luma_frame=6)
+    stream.rows(wrap_field())
+    settle(stream, 16)
+
+    # Step through the other fifteen frame numbers with class 0 blocks only
+    for step in range(1, 16):
+        stream.packet(phase=8, edge_threshold=10, height=1, luma_frame=(6 + step) % 16)
+        stream.rows(blank(1, background=QUIET))
+        settle(stream, 16)
+
+    # Return to frame number 6, which now names another picture
+    stream.packet(phase=8, edge_threshold=10, height=2, luma_frame=6)
+    stream.rows(wrap_field())
+    settle(stream, 16)
+
+    # Send frames 9, 10 and 9 back to back with a band block in column 239. The first block of
+    # each new frame then waits in D behind that block's pass, so its tag clear comes from the
+    # frame change held in D rather than the one loaded with the block.
+    field = blank(1, background=QUIET)
+    field[0][COLUMNS - 1] = (64, 0, 700)
+    for luma_frame in (9, 10, 9):
+        stream.packet(phase=8, edge_threshold=10, height=1, luma_frame=luma_frame)
+        stream.rows(field)
+    stream.packet(phase=8, edge_threshold=10, height=0, luma_frame=9)
+    return Case("wrap", "frame number 6 again after fifteen frames without a band block",
+                stream.beats, latency=16)
+
+
 # Directed classification
 
 def edges_field():
@@ -456,7 +509,7 @@ def stall():
 
 
 CASES = (workload, reset_core, reset_mem, backpressure, frames, reach, backtoback, tagclear, edges,
-         random_case, bottom, stall)
+         random_case, bottom, stall, wrap)
 
 
 # Goals that each case must reach in the model
@@ -711,6 +764,56 @@ def stall_goals(case, trace):
     ]
 
 
+def wrap_goals(case, trace):
+    # Frames 0 and 16, and 17 and 19, carry equal configurations, so tell them apart by identity
+    frames = [id(config) for _, config in trace.packets]
+    numbers = [config.luma_frame for _, config in trace.packets]
+    decisions = {}
+    for cycle, block, outcome in trace.decisions:
+        decisions.setdefault(id(block.config), []).append((cycle, block, outcome))
+    band = {frame: [entry for entry in entries if entry[1].band] for frame, entries in decisions.items()}
+    requested = dict(trace.requests)
+    clears = {cycle for cycle, text in trace.events if text.startswith("tags cleared")}
+    waited = {id(block) for _, block, *_ in trace.stalls}
+
+    def misses_and_requests(index):
+        if not band.get(frames[index]):
+            return False
+        cycle, block, outcome = band[frames[index]][0]
+        return outcome == "miss previous" and requested.get(cycle + 1) == request_address(*block.windows[0])
+
+    def waits_and_clears(index):
+        if not decisions.get(frames[index]):
+            return False
+        cycle, block, outcome = decisions[frames[index]][0]
+        return outcome == "taken" and id(block) in waited and cycle in clears
+
+    opening = band.get(frames[0], [])
+    opening_windows = {window for _, block, _ in opening for window in block.windows}
+    opening_span = (decisions[frames[0]][0][0], decisions[frames[0]][-1][0])
+    opening_fetched = {fill["tag"] for fill in trace.fills
+                       if opening_span[0] <= fill["request"] <= opening_span[1]}
+    quiet = [decisions.get(frame, []) for frame in frames[1:16]]
+    return [
+        ("frame 0 has class 3 band blocks in both rows, block (0, 0) among them",
+         {block.row for _, block, _ in opening} == {0, 1}
+         and all(block.klass == 3 for _, block, _ in opening)
+         and any(block.row == 0 and block.column == 0 for _, block, _ in opening)),
+        ("frame 0 fetches every window of its band blocks",
+         bool(opening_windows) and opening_fetched == opening_windows),
+        ("frames 1 to 15 take the fifteen other frame numbers",
+         sorted(numbers[1:16]) == sorted(set(range(16)) - {numbers[0]})),
+        ("frames 1 to 15 decide 240 blocks each, all of class 0",
+         all(len(entries) == COLUMNS and all(block.klass == 0 for _, block, _ in entries) for entries in quiet)),
+        ("frame 16 has frame 0's luma_frame and band blocks",
+         numbers[16] == numbers[0] and bool(band.get(frames[16]))),
+        ("frame 16 first band decision misses and requests its previous window", misses_and_requests(16)),
+        ("frames 18 and 19 open with a block that waits in D and clears the tags at its decision",
+         waits_and_clears(18) and waits_and_clears(19)),
+        ("frame 19 first band decision misses and requests its previous window", misses_and_requests(19)),
+    ]
+
+
 GOALS = {
     "workload": workload_goals,
     "reset_core": reset_core_goals,
@@ -724,4 +827,5 @@ GOALS = {
     "random": random_goals,
     "bottom": bottom_goals,
     "stall": stall_goals,
+    "wrap": wrap_goals,
 }

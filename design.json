@@ -43,8 +43,7 @@
       "+test=edges",
       "+test=random",
       "+test=bottom",
-      "+test=stall",
-      "+test=wrap"
+      "+test=stall"
     ]
   },
   "spec": "doc/plan.rst",

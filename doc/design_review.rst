@@ -94,8 +94,8 @@ in :doc:`plan` and the bench run (``+test=NAME``) or flow run that covers it.
    * - 16
      - Tags cleared when frame N+1's first block enters the edge detector; a later band block of frame N then fills windows of the old frame pair that frame N+1 can hit.
      - serious
-     - Every tag carries its input frame number, and the tags are cleared when a band block with a new ``luma_frame`` reaches the decision, after all older fills.
-     - ``tagclear``
+     - Every tag carries its input frame number, and the tags are cleared at any decision whose ``luma_frame`` differs from that of the block decided before it, whatever the block's class, after all older fills. Because the number repeats every 16 input frames, frames without band blocks must clear too.
+     - ``tagclear``, ``wrap``, ``eco_wrap``
    * - 17
      - Neighbouring band blocks can never share a window placed around each block, so every band block misses in both frames, 23 + L/2 cycles a block.
      - serious

@@ -113,17 +113,17 @@ Cases
      - cycles
      - what it covers
    * - ``workload``
-     - 69,140
+     - 69,141
      - 14 full rows with five foreground objects over a panning background
        and ``L = 16``, giving a band share of 0.243, 1.11 misses per band
        block and 20.58 cycles per block
    * - ``reset_core``
-     - 10,453
+     - 10,455
      - core resets after 0, 10 and 31 return beats of a fill, a packet offered
        at the first cycle ``vec_ready`` is high again, and a band block at
        column 0 whose request leaves the cycle after its decision
    * - ``reset_mem``
-     - 12,332
+     - 12,333
      - a ``mem_clk`` reset at ``mem_clk`` edge 3,000 during core traffic, with
        a slow vector source that ``vec_ready`` holds while the reader is
        stalled, so that later results depend on the exact ingress timing
@@ -133,24 +133,24 @@ Cases
        so the queue is full during passes and holds three entries during
        fills
    * - ``frames``
-     - 15,101
+     - 15,102
      - a frame one row long, a frame closed inside a row, packet B, row B0,
        packet C, row C0, heights 1 and 0, unknown kinds, and a packet while a
        miss of the previous frame's last row is outstanding
    * - ``reach``
-     - 14,204
+     - 14,205
      - vertical spreads of 4, 5, 6 and 10 pixels, horizontal clamps, windows
        at columns 0 and 119 and row 0, anchors outside the picture
    * - ``backtoback``
-     - 12,167
+     - 12,168
      - runs of hitting band blocks with passes 16 cycles apart at a spread of
        5 pixels
    * - ``tagclear``
-     - 10,283
+     - 10,284
      - luma frames 3, 4, 3 and 3 over the same field, so resident windows of
        an older frame must miss and windows of the same frame must hit
    * - ``edges``
-     - 29,013
+     - 29,014
      - every axis, side and normal, covering and uncovering, ties, the
        threshold, zero projection, saturation, phases 0, 7 and 15, luma frame
        15, and the picture borders
@@ -158,21 +158,34 @@ Cases
      - 25,670
      - random frames, vectors, gaps, ready patterns and ``L = 20``
    * - ``bottom``
-     - 167,964
+     - 167,965
      - a full 135-row frame at phase 8 whose background sweeps from far down
        in the next frame to far down in the previous one, with foreground
        blocks in row 132 and at the right edge, so that band blocks of both
        frames reach window row 67 and column 119 with start rows from 12 to 28
        and beyond 64, and window columns beyond 16
    * - ``stall``
-     - 28,191
+     - 28,192
      - a run of 40 band blocks in which neighbours differ in every vector,
        window and offset field and each block misses, and two band blocks on
        either side of a frame change, so that every block waits in D while the
        next one is in the reader
+   * - ``wrap``
+     - 29,805
+     - luma frame 6 with band blocks that fetch their windows, fifteen
+       one-row frames of class 0 blocks through every other frame number,
+       and frame 6 again, whose first band block must miss because the
+       class 0 decisions cleared the tags; then frames 9, 10 and 9 back to
+       back, each ending in a band block, so that the first block of each
+       frame waits in D behind a pass
 
 The bench runs each case to its cycle limit, which is the model's cycle count
 plus a tenth and 200 cycles.
+
+Sign-off's bench check takes at most twelve runs, and ``design.json`` holds
+the twelve cases above ``wrap``. ``wrap`` runs as an extra bench in
+``signoff/anguilla_occ.toml``, so it counts in the coverage and mutant
+checks, each of which fails when a run fails with no mutant on.
 
 Limitations
 -----------

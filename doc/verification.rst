@@ -53,6 +53,12 @@ Luma
   ``luma(f, x, y) = (h xor (h >> 7)) mod 256``, for every ``x`` and ``y`` that
   a window covers.
 
+The responder serves one picture for each frame number, because ``luma``
+depends only on ``f`` and the position. A block that hits a window left over
+from an earlier picture with the same number therefore gets the same pixels
+and the same mask. The testbench sees such a stale hit as a missing fetch
+request and as results that leave early, not as a different mask.
+
 Case files
 ----------
 
@@ -150,9 +156,8 @@ Mutants
 
 ``signoff run signoff/anguilla_occ.toml --only mutants`` draws single-bit
 mutants of the RTL as Yosys reads it and runs every bench case on each. On
-revision 5 (commit ``3fe3c39``, release sign-off of ``runs/closing_rev5.rst``)
-the benches catch 28 of 30 drawn over all modules and 16 of 20 in control
-logic. The survivors below have no better
+RTL revision 6 (commit ``54ce046``) the benches catch 27 of 30 drawn over all
+modules and 17 of 20 in control logic. The survivors below have no better
 test, for the reason given. Each reason was reached by reasoning on the RTL
 and the model, and none was proved.
 
@@ -176,11 +181,23 @@ and the model, and none was proved.
        ``e_bg_y``
      - Blocks leave the reader four enabled cycles apart, so while D waits
        M, E and B hold no block. The ``stall`` case asserts this in every
-       stall cycle, and the model confirms it for all twelve cases.
-   * - ``change_held`` stuck at 0 (frame change of a block that waits in D)
-     - Every tag key holds the block's input frame number, so a block of a new
-       frame misses the old frame's tags whether or not they are cleared. Only
-       the victim slot differs, which no port shows.
+       stall cycle, and the model confirms it for all thirteen cases.
+   * - ``decide`` stuck at 1 in ``clear_tags`` (``occ_fetch_ctrl``)
+     - The tags are then also cleared in cycles without a decision, when the
+       block in D or the one about to enter it has a new ``luma_frame``. No
+       fill runs in such a cycle, because the block whose decision started a
+       fill stays in D until it hits and has the last decided ``luma_frame``.
+       The next decision clears the tags anyway.
+
+``change_held`` stuck at 0 (frame change of a block that waits in D)
+survived the draw on revision 5. The ``wrap`` case catches it, and ``eco_wrap`` does
+in the revision's draw. Their last three frames (``luma_frame`` 9, 10 and 9)
+are sent back to back and each ends in a band block, so the first block of
+each new frame waits in D behind a pass and takes its frame change from
+``change_held``. Without the clear, the windows of frame 9 stay resident
+through frame 10, and the first band block of the second frame 9 hits them
+with no request. The ``decide`` survivor above came with revision 6's tag
+clear.
 
 Band threshold revision
 -----------------------
@@ -211,11 +228,14 @@ beside the model in ``build/eco/model``.
      - 40,737
      - at thresholds 1, 4 and 7, band widths one below, at and one above the threshold, covering and uncovering along both axes, each frame decided before the next packet; widths 16, 32 and 48 under threshold 7, so that the compare must read every width bit; then every normal under a threshold of 4
    * - ``eco_change``
-     - 19,985
-     - luma frame 3 with windows, frame 4 all narrow under threshold 7, and frame 3 again, whose first band block hits because the narrow blocks cleared no tag; then thresholds 0, 7 and 2 with each packet straight after the previous frame, so that the end of each frame is decided under the next threshold
+     - 20,425
+     - luma frame 3 with windows, frame 4 all narrow under threshold 7, and frame 3 again, whose first band block misses and fetches anew because the narrow blocks of frame 4 cleared the tags; then thresholds 0, 7 and 2 with each packet straight after the previous frame, so that the end of each frame is decided under the next threshold
    * - ``eco_reset``
      - 20,522
      - a core reset after 10 return beats of a fill, between narrow band blocks under threshold 5, a packet with threshold 3 offered at the first cycle ``vec_ready`` is high again, and a last frame at threshold 0
+   * - ``eco_wrap``
+     - 29,805
+     - luma frame 0 with windows under threshold 7, then frames 1 to 15 whose only band blocks have width 2 and are decided without windows, and frame 0 again, whose first band block misses and fetches because the narrow blocks cleared the tags; then frames 9, 10 and 9 back to back, as in ``wrap``
 
 Every case must reach its goals in ``eco/eco_cases.py``, as the base cases
 must. The self-checks work out by hand a row whose two band blocks have width
@@ -227,20 +247,20 @@ in cycle ``d - 1`` counts for the decision in cycle ``d``, one taken in cycle
 lets the decision at ``d + 50`` take the block without windows.
 
 A threshold of 0 must leave every base trace as it is. The revision's model
-reproduces the twelve base folders exactly, which ``make eco-model-test``
+reproduces the thirteen base folders exactly, which ``make eco-model-test``
 checks with ``--revision eco --check``. The design's own bench holds at most
-twelve runs, so ``signoff/anguilla_occ_eco.toml`` runs the four revision cases
-as the bench and the twelve base cases on the patched RTL as an extra bench.
+twelve runs, so ``signoff/anguilla_occ_eco.toml`` runs the five revision cases
+as the bench and the thirteen base cases on the patched RTL as an extra bench.
 The extra runs count in coverage and mutants, and each of those checks fails
 when any run fails with no mutant on. The bench check itself lists only the
-four revision runs.
+five revision runs.
 
 The register's reset value cannot be seen at the ports. After a core reset
 no frame is open until a packet arrives, and that packet loads the register,
 so no block is ever decided with the value that the reset left.
 
 With the revision's configuration, ``make eco-bench`` draws the mutants from
-the patched RTL. Its draw catches 28 of 30 over all modules and 16 of 20 in
+the patched RTL. Its draw catches 27 of 30 over all modules and 17 of 20 in
 control logic, and no survivor lies in the new logic. That draw and those of
 ``--seed`` 1 to 3 took four different mutants of the new logic (a threshold
 bit inverted, ``band_block`` stuck at 1, one class compare of ``band_block``

@@ -39,8 +39,8 @@ eco-layout: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # Two rounds on the routed database: the edits from the spare cells, then a
-# repair of slew, capacitance and timing on the first round's extraction,
-# since the edit round times its new nets without wires.
+# setup and hold repair on the first round's extraction, since the edit round
+# times its new nets without wires. The base's drivers are left as they are.
 $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.gds eco/band_threshold.tcl eco/rtl.patch $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco-synth
 	ECO_REPAIR=0 $(MAKE) --no-print-directory eco-stage VARIANT=eco_edit ECO_FROM=$(FINAL) \

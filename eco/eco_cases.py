@@ -1,7 +1,8 @@
 # Band threshold cases
 
-from cases import BACKGROUND, QUIET, Stream, blank, edges_field, paint, settle, workload_field, wrap_field
-from occ_model import COLUMNS, Case, request_address, simulate, statistics
+from cases import (BACKGROUND, QUIET, Stream, blank, changes_behind_pass, changes_behind_pass_goals,
+                   edges_field, first_band_misses, frame_decisions, paint, settle, workload_field, wrap_field)
+from occ_model import COLUMNS, Case, simulate, statistics
 
 THRESHOLDS = (1, 4, 7)
 WIDE = (16, 32, 48)
@@ -161,6 +162,10 @@ def eco_wrap():
     # Return to frame number 0, which now names another picture
     stream.packet(phase=8, edge_threshold=10, height=2, luma_frame=0, band_threshold=WRAP_THRESHOLD)
     stream.rows(wrap_field((0, 96, 700)))
+    settle(stream, 16, revision="eco")
+
+    # Change frames with the first block of each waiting in D behind a band of width 8
+    changes_behind_pass(stream, WRAP_THRESHOLD)
     return Case("eco_wrap", "frame number 0 again after fifteen frames of narrow bands only",
                 stream.beats, latency=16)
 
@@ -259,31 +264,22 @@ def eco_reset_goals(case, trace):
 
 
 def eco_wrap_goals(case, trace):
-    # Frames 0 and 16 carry equal configurations, so tell them apart by identity
-    frames = [id(config) for _, config in trace.packets]
+    frames = frame_decisions(trace)
     numbers = [config.luma_frame for _, config in trace.packets]
-    decisions = {}
-    for cycle, block, outcome in trace.decisions:
-        decisions.setdefault(id(block.config), []).append((cycle, block, outcome))
-    band = {frame: [entry for entry in entries if entry[1].band] for frame, entries in decisions.items()}
-    requested = dict(trace.requests)
-    opening = band.get(frames[0], [])
-    narrow = [band.get(frame, []) for frame in frames[1:16]]
-    closing = band.get(frames[16], [])
-    first_cycle, first_block, first_outcome = closing[0] if closing else (0, None, "")
+    opening = [outcome for _, block, outcome in frames[0] if block.band]
+    narrow = [[(block.column, block.width, outcome) for _, block, outcome in decisions if block.band]
+              for decisions in frames[1:16]]
     return [
-        ("frame 0 band blocks all decided with windows",
-         bool(opening) and all(outcome != "windowless" for _, _, outcome in opening)
-         and any(outcome.startswith("miss") for _, _, outcome in opening)),
+        ("frame 0 band blocks all decided with windows, some missing",
+         bool(opening) and "windowless" not in opening
+         and any(outcome.startswith("miss") for outcome in opening)),
         ("frames 1 to 15 take frame numbers 1 to 15", numbers[1:16] == list(range(1, 16))),
-        ("frames 1 to 15 have band blocks of width 2 at columns 99 and 100 only, all windowless",
-         all(sorted((block.column, block.width) for _, block, _ in entries) == [(99, 2), (100, 2)]
-             and all(outcome == "windowless" for _, _, outcome in entries) for entries in narrow)),
+        ("frames 1 to 15 have windowless band blocks of width 2 at columns 99 and 100 only",
+         all(sorted(blocks) == [(99, 2, "windowless"), (100, 2, "windowless")] for blocks in narrow)),
         ("frame 16 has frame 0's luma_frame", numbers[16] == numbers[0]),
         ("frame 16 first band decision misses and requests its previous window",
-         first_outcome == "miss previous"
-         and requested.get(first_cycle + 1) == request_address(*first_block.windows[0])),
-    ]
+         first_band_misses(trace, frames[16])),
+    ] + changes_behind_pass_goals(trace, frames)
 
 
 def eco_workload_notes(case, trace):

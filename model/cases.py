@@ -302,6 +302,19 @@ def wrap_field(vector=(0, 64, 700)):
     return field
 
 
+def changes_behind_pass(stream, band_threshold=0):
+    """Send frames 9, 10 and 9 back to back, each ending in a band block at column 239."""
+
+    # The first block of each new frame waits in D behind the pass of the band block before it,
+    # so its tag clear comes from the frame change held in D, not the one loaded with the block.
+    field = blank(1, background=QUIET)
+    field[0][COLUMNS - 1] = (64, 0, 700)
+    for luma_frame in (9, 10, 9):
+        stream.packet(phase=8, edge_threshold=10, height=1, luma_frame=luma_frame,
+                      band_threshold=band_threshold)
+        stream.rows(field)
+
+
 def wrap():
     stream = Stream()
 
@@ -321,14 +334,8 @@ def wrap():
     stream.rows(wrap_field())
     settle(stream, 16)
 
-    # Send frames 9, 10 and 9 back to back with a band block in column 239. The first block of
-    # each new frame then waits in D behind that block's pass, so its tag clear comes from the
-    # frame change held in D rather than the one loaded with the block.
-    field = blank(1, background=QUIET)
-    field[0][COLUMNS - 1] = (64, 0, 700)
-    for luma_frame in (9, 10, 9):
-        stream.packet(phase=8, edge_threshold=10, height=1, luma_frame=luma_frame)
-        stream.rows(field)
+    # Change frames with the first block of each waiting in D
+    changes_behind_pass(stream)
     stream.packet(phase=8, edge_threshold=10, height=0, luma_frame=9)
     return Case("wrap", "frame number 6 again after fifteen frames without a band block",
                 stream.beats, latency=16)
@@ -764,36 +771,50 @@ def stall_goals(case, trace):
     ]
 
 
-def wrap_goals(case, trace):
-    # Frames 0 and 16, and 17 and 19, carry equal configurations, so tell them apart by identity
-    frames = [id(config) for _, config in trace.packets]
-    numbers = [config.luma_frame for _, config in trace.packets]
+def frame_decisions(trace):
+    """Return the decisions of each frame in packet order."""
+
+    # Frames can carry equal configurations, so tell them apart by identity
     decisions = {}
-    for cycle, block, outcome in trace.decisions:
-        decisions.setdefault(id(block.config), []).append((cycle, block, outcome))
-    band = {frame: [entry for entry in entries if entry[1].band] for frame, entries in decisions.items()}
-    requested = dict(trace.requests)
-    clears = {cycle for cycle, text in trace.events if text.startswith("tags cleared")}
-    waited = {id(block) for _, block, *_ in trace.stalls}
+    for entry in trace.decisions:
+        decisions.setdefault(id(entry[1].config), []).append(entry)
+    return [decisions.get(id(config), []) for _, config in trace.packets]
 
-    def misses_and_requests(index):
-        if not band.get(frames[index]):
-            return False
-        cycle, block, outcome = band[frames[index]][0]
-        return outcome == "miss previous" and requested.get(cycle + 1) == request_address(*block.windows[0])
 
-    def waits_and_clears(index):
-        if not decisions.get(frames[index]):
-            return False
-        cycle, block, outcome = decisions[frames[index]][0]
-        return outcome == "taken" and id(block) in waited and cycle in clears
+def first_band_misses(trace, decisions):
+    band = [entry for entry in decisions if entry[1].band]
+    if not band:
+        return False
+    cycle, block, outcome = band[0]
+    requested = dict(trace.requests).get(cycle + 1)
+    return outcome == "miss previous" and requested == request_address(*block.windows[0])
 
-    opening = band.get(frames[0], [])
+
+def opens_with_clear_in_d(trace, decisions):
+    if not decisions:
+        return False
+    cycle, block, outcome = decisions[0]
+    waited = any(stalled is block for _, stalled, *_ in trace.stalls)
+    cleared = any(moment == cycle and text.startswith("tags cleared") for moment, text in trace.events)
+    return outcome == "taken" and block.klass == 0 and waited and cleared
+
+
+def changes_behind_pass_goals(trace, frames):
+    return [
+        ("frames 18 and 19 open with a class 0 block that waits in D and clears the tags",
+         opens_with_clear_in_d(trace, frames[18]) and opens_with_clear_in_d(trace, frames[19])),
+        ("frame 19 first band decision misses and requests its previous window",
+         first_band_misses(trace, frames[19])),
+    ]
+
+
+def wrap_goals(case, trace):
+    frames = frame_decisions(trace)
+    numbers = [config.luma_frame for _, config in trace.packets]
+    opening = [entry for entry in frames[0] if entry[1].band]
     opening_windows = {window for _, block, _ in opening for window in block.windows}
-    opening_span = (decisions[frames[0]][0][0], decisions[frames[0]][-1][0])
     opening_fetched = {fill["tag"] for fill in trace.fills
-                       if opening_span[0] <= fill["request"] <= opening_span[1]}
-    quiet = [decisions.get(frame, []) for frame in frames[1:16]]
+                       if opening and opening[0][0] <= fill["request"] <= opening[-1][0]}
     return [
         ("frame 0 has class 3 band blocks in both rows, block (0, 0) among them",
          {block.row for _, block, _ in opening} == {0, 1}
@@ -804,14 +825,12 @@ def wrap_goals(case, trace):
         ("frames 1 to 15 take the fifteen other frame numbers",
          sorted(numbers[1:16]) == sorted(set(range(16)) - {numbers[0]})),
         ("frames 1 to 15 decide 240 blocks each, all of class 0",
-         all(len(entries) == COLUMNS and all(block.klass == 0 for _, block, _ in entries) for entries in quiet)),
-        ("frame 16 has frame 0's luma_frame and band blocks",
-         numbers[16] == numbers[0] and bool(band.get(frames[16]))),
-        ("frame 16 first band decision misses and requests its previous window", misses_and_requests(16)),
-        ("frames 18 and 19 open with a block that waits in D and clears the tags at its decision",
-         waits_and_clears(18) and waits_and_clears(19)),
-        ("frame 19 first band decision misses and requests its previous window", misses_and_requests(19)),
-    ]
+         all(len(decisions) == COLUMNS and all(block.klass == 0 for _, block, _ in decisions)
+             for decisions in frames[1:16])),
+        ("frame 16 has frame 0's luma_frame", numbers[16] == numbers[0]),
+        ("frame 16 first band decision misses and requests its previous window",
+         first_band_misses(trace, frames[16])),
+    ] + changes_behind_pass_goals(trace, frames)
 
 
 GOALS = {

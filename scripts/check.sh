@@ -29,6 +29,7 @@ step eco-model make eco-model-test
 step xcheck make xcheck
 step eco-xcheck make eco-xcheck
 step function signoff run signoff/anguilla_occ.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco-function make eco-bench
 step place make ci-place
 step early make early
 step floorplan make check-floorplan

@@ -51,6 +51,13 @@ ports = ["scan_in*", "scan_out*", "scan_mem_in", "scan_mem_out"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
 
+# Frame number wrap after frames without band blocks
+# design.json already has the twelve runs that the bench allows.
+[[extra_bench]]
+top = "anguilla_occ_tb"
+files = ["tb/anguilla_occ_tb.sv"]
+plusargs = ["+test=wrap"]
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -39,6 +39,7 @@ plusargs = [
     "+test=random",
     "+test=bottom",
     "+test=stall",
+    "+test=wrap",
 ]
 
 [[macro]]

@@ -148,26 +148,50 @@ if {!$::eco_revision} {
     # clock buffer of its own beside it. Taken by distance alone (over 190 um),
     # the step buffered 64 groups in the ring and the hold repair and reroute
     # that followed broke slew, hold and antenna rules there.
+    # Registers of one gated net can lie far apart, so they are grouped first,
+    # each group within 60 um of its first register. One buffer at the centre
+    # of three registers, two at the SRAM edge and one 190 um away, drove
+    # 240 fF of wire at 227 ps (RTL revision 6, first layout).
     set clock_buffers 0
+    set group_reach [to_dbu 60]
     dict for {net_name iterms} $gated_far {
-        set pins {}
-        set cx 0
-        set cy 0
+        set groups {}
         foreach iterm $iterms {
             lassign [[$iterm getInst] getLocation] x y
-            incr cx $x
-            incr cy $y
-            lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] sx sy members
+                if {abs($x - $sx) + abs($y - $sy) <= $group_reach} {
+                    lset groups $index [list $sx $sy [concat $members [list $iterm]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list $iterm]]
+            }
         }
-        set count [llength $iterms]
-        if {[llength $pins] != $count} {
-            error "eco: clock pins on $net_name not found"
+        foreach group $groups {
+            set members [lindex $group 2]
+            set pins {}
+            set cx 0
+            set cy 0
+            foreach iterm $members {
+                lassign [[$iterm getInst] getLocation] x y
+                incr cx $x
+                incr cy $y
+                lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+            }
+            set count [llength $members]
+            if {[llength $pins] != $count} {
+                error "eco: clock pins on $net_name not found"
+            }
+            incr clock_buffers
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+                -location [list [to_um [expr {$cx / $count}]] [to_um [expr {$cy / $count}]]] \
+                -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+            puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
         }
-        incr clock_buffers
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
-            -location [list [to_um [expr {$cx / $count}]] [to_um [expr {$cy / $count}]]] \
-            -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
-        puts "eco: $count registers on $net_name get clock buffer eco_clock_$clock_buffers"
     }
 }
 

@@ -269,7 +269,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off (design, bench, coverage, mutants), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks, and the spare check with its test on bad copies |
+| `make check` | the test command, which `.ci/run` calls: model tests for both revisions, generated cases, four-state simulation of both revisions, function sign-off of the base (lock, design, bench, coverage, mutants) and of the revision (`make eco-bench`), placement of a CI variant, early sign-off, floorplan, scan flush and pin checks |
 | `make place`, `make cts`, `make grt`, `make route` | the flow up to that stage in `build/flow`, variant `base`; `THREADS` pins the thread count (default 8, at which the recorded runs were made) |
 | `make finish` | the routed-database stage on the base route in two rounds: clock sinks, slew and capacitance, setup and hold, open nets (variant `final_first`), then setup and hold again on its extraction (variant `final`), each with fill and GDS |
 | `make signoff` | every result from the committed files: the whole flow, then side by side the base's full sign-off with `--record` and its clock, scan flush, layout, pin and four-state checks (`make base-signoff`) and the revision's layout, sign-off and checks (`make eco-signoff`), then `make views` |
@@ -277,9 +277,7 @@ Open:
 | `make check-tree DB=... SPEF=...` | the clock tree of a finished database by level and master, each leaf's load and slew at typical, and every clock pin against 150 ps (`scripts/clock_tree.tcl`) |
 | `make buffer-slack STAGE=6_final VARIANT=final` | the repair buffers of a database binned by the setup slack through them (`flow/buffer_slack.tcl`) |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |
-| `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base, on metal and via layers alone from the spare cells (`ECO_METAL_ONLY=1`), and its sign-off with `--record` and its checks against the base |
-| `make check-spares`, `make check-spares-test` | the spare plan of a base: clusters, cells by master, the farthest register and SRAM pin from a cluster, ties and flops (`scripts/check_spares.tcl`), and its test on bad copies |
-| `make mask-diff` | the mask layers that differ between the base's and the revision's GDS, with their XOR area, failing if a layer other than a metal or via layer differs (`scripts/gds_diff.py`) |
+| `make eco-layout`, `make eco-signoff` | the band threshold revision on the finished base in two routed-database rounds (`eco/band_threshold.tcl` from the spare cells, then setup and hold repair), and its sign-off with `--record` and its checks against the base |
 | `make views` | the hand-off views of both revisions in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF per sign-off corner and SDC per mode |
 | `make release` | the release sign-off (`--release`) of both revisions, after `make signoff` has recorded them |
 | `make density DENSITY_OF=anguilla_occ` | the kit's DRC deck with its density rules on a revision's GDS (`anguilla_occ` or `anguilla_occ_eco`), apart from sign-off; it fails, see `runs/density_probe.rst` |

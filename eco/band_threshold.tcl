@@ -79,6 +79,9 @@ proc eco_output {inst pin name} {
 }
 
 # Collect the flops that a pin reaches through logic, at most depth gates deep
+# Buffers and inverters do not count as gates. Placement puts chains of them
+# on the class net, and counted as gates they hid the result header's
+# multiplexer behind a buffer, which was then taken for a decision use.
 proc eco_reach {iterm {depth 1000000}} {
     set seen {}
     set flops {}
@@ -100,9 +103,13 @@ proc eco_reach {iterm {depth 1000000}} {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
                 continue
             }
+            set step 1
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+                set step 0
+            }
             foreach next [[$output getNet] getITerms] {
                 if {[$next isInputSignal]} {
-                    lappend queue [list $next [expr {$level + 1}]]
+                    lappend queue [list $next [expr {$level + $step}]]
                 }
             }
             if {[llength [[$output getNet] getBTerms]]} {

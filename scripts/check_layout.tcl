@@ -280,8 +280,10 @@ proc trace_clock {clock net} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            incr sinks
             set inst [$iterm getInst]
+            if {[kind_of [$inst getMaster]] ne "diode"} {
+                incr sinks
+            }
             set pin [[$iterm getMTerm] getName]
             set next NULL
             set next_gate $gate
@@ -368,7 +370,9 @@ section "clock network" {
 
 # Clock leaf fanout
 # Leaves that clock the configuration and fetch decision flops keep two sinks
-# free, so that the band threshold revision's flops join them.
+# free, so that the band threshold revision's flops join them. Antenna diodes
+# are left out of every count, as Liberty's fanout and make check-tree leave
+# them out, since they load a net only with capacitance.
 section "clock leaf fanout" {
     if {[judge_tree "clock leaf fanout"]} {
         set tree_nets {}
@@ -390,7 +394,9 @@ section "clock leaf fanout" {
                 }
                 set sinks 0
                 foreach sink [$net getITerms] {
-                    incr sinks [$sink isInputSignal]
+                    if {[$sink isInputSignal] && [kind_of [[$sink getInst] getMaster]] ne "diode"} {
+                        incr sinks
+                    }
                 }
                 dict set tree_nets [$net getName] $sinks
             }

@@ -313,7 +313,9 @@ drop from the TopMetal1 pins to the cells, which sign-off measures on each
 revision, and the chip grid up to those pins may take the rest of the 3%.
 Sign-off also gives the power of each revision on its sustained workload, the
 ``workload`` case for the base and ``eco_workload`` (a threshold of 4) for the
-band threshold revision.
+band threshold revision. On the base of RTL revision 6 (commit ``204f215``,
+``runs/rev6_tag_wrap.rst``) sign-off measured 0.167% (2.01 mV), which leaves
+2.83% for the chip grid, and 50.66 mW on the workload.
 
 Fill
 ~~~~

@@ -140,6 +140,17 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - not run
      - bases 803,044, 800,900 and 804,917 um2 (52.03%, 51.95%, 52.04%)
      - spare clusters within 250 um of every register, with spare diodes; revision on metal and via layers alone; not signed off
+   * - :doc:`rev6_tag_wrap`
+     - ``54ce046``
+     - ``cb39bfa`` (r20), ``204f215`` (r21, and r22 from an empty ``build/``), revision script ``32bd9d0``
+     - GDS and recorded sign-off of the base; revision laid out and signed off with the first script
+     - base +0.147 ns at sign-off; revision +0.14 ns (flow)
+     - 0
+     - base +0.102 ns at sign-off
+     - 0 at global route
+     - 0 in every deck (base)
+     - 797,358 um2 (51.81%)
+     - tags cleared at every decision; reset nets kept from gpl rebuffering; far gated registers grouped; diodes left out of the clock sink count; base signed off, revision open
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

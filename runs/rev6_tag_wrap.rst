@@ -181,6 +181,25 @@ whole chain was gated. The reported class (result bit 81) then read 0 for
 narrow bands. ``power`` and ``ir`` failed only because their workload run
 failed on the netlist. Commit ``32bd9d0`` counts only logic gates; on the
 same base the script then moved 4 pins, copied 3 gates (two of them
-buffers of the chain) and kept 2. That layout and its sign-off were still
-running when this record was written, so the revision of RTL revision 6 is
-not signed off here.
+buffers of the chain) and kept 2. Its sign-off (the same ``make
+eco-signoff``, 6 threads) came closer but failed the same groups:
+
+.. code-block:: text
+
+   FAIL  equiv   fail registers: 1 of 6347 registers' next states differ from the synthesised netlist: u_result.entries[0].header[17]
+   FAIL  gatesim fail final/test=eco_workload: ... expected cycle 544 data 106b000c..., seen cycle 544 data 1069000c...
+   FAIL  rtl     fail registers: 109 of 6350 registers' next states differ from the RTL: u_result.entries[0].header[17], ...
+
+Traced back from that register, its data input is
+``a21o(q, ..., nor3(tail[0], tail[1], n))``, where ``n`` comes from the
+decision logic through ``_62222_`` (``nor2``): synthesis folded the queue
+entry's write enable and the reported class into the same gates, so no sink
+of the class net is a data use alone, and any gate that the script moves
+onto the gated class also changes the header. Judging sinks by the
+registers that they reach cannot separate the two here. The next step is
+to leave the header logic on the ungated class by construction, for
+example by giving each entry's ``header[17]`` a new multiplexer from the
+ungated class under the entry's write enable, and to prove it with
+``equiv`` before the full sign-off. The ``rtl`` check also reports 13
+registers of the patched RTL without a partner (``d_prev_x_bg``), which
+was not looked into. The revision of RTL revision 6 is not signed off.

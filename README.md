@@ -38,10 +38,13 @@ with three corrections found on its first layout (`cb39bfa`, `204f215`,
   run (`make release`) was not made.
 - **Band threshold revision**: its first layout on that base failed
   `equiv`, `rtl` and `gatesim`, because the script gated the class that the
-  result reports as well as its decision uses. `32bd9d0` corrects the script;
-  the revision laid out with it had not finished its sign-off when this was
-  written, and the failed items stand in `signoff/pending`. The revision's
-  rows in `runs/signoff.csv` are those of the failed run.
+  result reports as well as its decision uses (5 registers differ). With
+  the correction of `32bd9d0` one register still differs
+  (`u_result.entries[0].header[17]`): synthesis folds that entry's write
+  enable and the reported class into shared gates, which moving the class's
+  decision uses cannot separate. The failed items stand in
+  `signoff/pending`, and the revision's rows in `runs/signoff.csv` are those
+  of the first failed run.
 - **Releases 1.1 (`89a4ce2`) and 1.0 (`b18347e`)** are signed off in both
   revisions, and `make signoff` in a checkout of either rebuilds it, but both
   carry the tag fault above.
@@ -81,7 +84,7 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | met | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | met |
 | power | reported | 50.6 mW | 50.66 mW on the workload | reported |
 | sign-off | SIGNOFF PASS | PASS | PASS with `--record`; `--release` not run | met |
-| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | first layout: `equiv`, `rtl`, `gatesim`, `power`, `ir` failed; flow setup +0.14 ns, hold +0.10 ns, 17 cells touched; corrected layout not signed off | open |
+| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | two layouts: `equiv` 5 and then 1 register different, `rtl`, `gatesim`, `power`, `ir` failed; 25 other groups passed on the first, flow setup +0.14 ns, hold +0.10 ns, 17 cells touched | open |
 
 ## What is closed and what is open
 
@@ -91,9 +94,11 @@ cases, and the base revision at every target with SIGNOFF PASS.
 Open:
 
 - **The band threshold revision of revision 6**, listed in
-  `signoff/pending`. `make signoff` at the current commit lays it out with
-  `32bd9d0` and signs it off; that run and the revision's project checks
-  are the next work, then `make release` of both revisions.
+  `signoff/pending`. The revision script must keep each queue entry's
+  `header[17]` on the ungated class by construction (for example a new
+  multiplexer under the entry's write enable) and pass `equiv` before a full
+  sign-off; then the revision's project checks and `make release` of both
+  revisions.
 - The layout check's diode rule was changed after the check had run once on
   the base; that it still fails on a clock net with more than eight real
   sinks was not shown on a database.

@@ -53,8 +53,9 @@ with three corrections found on its first layout (`cb39bfa`, `204f215`,
   build. Its scripts and checks are in `eco/metal_only/` and run with the
   flow of commit `7e97a31` (`runs/metal_eco.rst`).
 
-`.ci/run` passed from a fresh clone with an empty HOME at `ff624d2` (12
-checks, 485 s), before the flow and check corrections above.
+`.ci/run` passed from a fresh clone with an empty HOME at `cb8adc5`, the
+last commit that changed code, flow or checks (12 checks, the revision's
+bench among them).
 
 ## Targets and results
 

@@ -161,7 +161,7 @@ flop. The sinks of a net are all of its input pins. Note that the dummy loads
      - limit
    * - clock fanout
      - every net driven by a buffer or inverter of the clock network, or by a ``clkbuf*`` or ``clkinv*`` cell
-     - 8 sinks
+     - 8 sinks, antenna diodes not counted, as in Liberty's fanout
    * - configuration and fetch leaves
      - the net on the ``CLK`` pin of every flop named ``u_config.*`` or ``u_fetch_ctrl.*``
      - a leaf of at most 6 sinks

@@ -1,9 +1,10 @@
 # Band threshold revision on the routed base
 
 # Sourced by flow/eco.tcl between the incremental global route's start and
-# end. The new logic is taken from the spare cells beside occ_config and
-# occ_fetch_ctrl, and every instance whose pins change is rerouted by the
-# stage.
+# end. The threshold register and compare are taken from the spare cells
+# beside occ_config and occ_fetch_ctrl; gate copies on the class net, the
+# threshold's buffers and the result header's narrow-band term are new cells.
+# Every instance whose pins change is rerouted by the stage.
 
 set block [ord::get_db_block]
 
@@ -233,13 +234,14 @@ eco_connect $cell A $class
 eco_connect $cell B $wide
 set band_block [eco_output $cell X eco_band_block]
 
-# Move every decision use of the band class onto the gated class
-# The class stays where it is data: where a sink reaches only bit 17 of a
-# result header (the class that the result reports) or the D register's own
-# hold path. A sink whose gates within three levels reach no such register is
-# a decision use and takes the gated class. Buffers and inverters are
-# followed, with a copy on the gated side, and a gate that feeds both kinds
-# of sink is copied, the copy taking the gated class and the decision sinks.
+# Move every use of the band class onto the gated class
+# Only the D register's own hold path keeps the class. The result headers'
+# bit 17 moves too: synthesis folds each entry's write enable and the class
+# it stores into shared gates, so no set of sinks separates the two. The
+# headers get the class back below. A sink whose gates within three levels
+# reach no hold path takes the gated class. Buffers and inverters are
+# followed, with a copy on the gated side, and a gate that feeds both kinds of
+# sink is copied, the copy taking the gated class and the other sinks.
 proc eco_data_only {reached} {
     if {![llength $reached]} {
         return 0
@@ -253,7 +255,7 @@ proc eco_data_only {reached} {
 }
 
 proc eco_data_flop {name} {
-    return [expr {[regexp {^u_result\.entries\\?\[[0-3]\\?\]\.header\\?\[17\\?\]} $name] || [regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]}]
+    return [regexp {^u_band_sizer\.d_class\\?\[1\\?\]} $name]
 }
 
 proc eco_kind {iterm} {
@@ -372,15 +374,7 @@ if {$::eco_moved + $::eco_copies == 0} {
 }
 puts "band threshold: $::eco_moved pins moved to the gated class, $::eco_copies gates copied, $::eco_kept kept"
 
-# Place the compare beside the registers it reads
-# The fetch unit's spares stand at the centre of occ_fetch_ctrl's flops, about
-# 1,200 um west of the decision registers d_width and d_class, and a compare
-# left there put two long wires into the one-cycle fetch decision (3.1 ns
-# short at sign-off). The compare's gates move beside the d_width registers
-# and the gated class's AND beside the d_class register. The threshold
-# register stays on the configuration unit's leaves; it changes only with a
-# packet, and its outputs have the slack for the distance. Every other cell is
-# locked while the moved and copied cells are legalized, so none of them move.
+# Centre of the placed pins on some nets, spare cells left out
 proc eco_centre {nets} {
     set count 0
     set cx 0
@@ -403,6 +397,115 @@ proc eco_centre {nets} {
     return [list [expr {$cx / $count}] [expr {$cy / $count}]]
 }
 
+# Report the class of a narrow band in the result header
+# With every use on the gated class, entry i's header bit 17 loads
+# w_i ? gated class : q, where w_i is the entry's write enable of the
+# revision (push and tail == i). The two classes differ only for a narrow
+# band, which the revision decides as a block without a band: it is pushed
+# whenever decide holds. So each bit 17 takes
+#   D_i | (class & narrow & decide & tail == i),
+# with decide = d_valid & ~pass_active & ~fetch_req_valid & ~fetch_rsp_ready
+# & ~fill_last & ~queue_full, read from the registers themselves.
+proc eco_flop {register} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "$register\$" $name] == 0 && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        eco_fail "[llength $found] registers named $register"
+    }
+    return [lindex $found 0]
+}
+
+proc eco_flop_q {register} {
+    set net [[[eco_flop $register] findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        eco_fail "$register has no Q net"
+    }
+    return $net
+}
+
+# Centre of some registers
+proc eco_flops_centre {registers} {
+    set cx 0
+    set cy 0
+    foreach register $registers {
+        lassign [[eco_flop $register] getLocation] x y
+        incr cx $x
+        incr cy $y
+    }
+    return [list [expr {$cx / [llength $registers]}] [expr {$cy / [llength $registers]}]]
+}
+
+proc eco_new {master name at} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        eco_fail "cannot create $name of $master"
+    }
+    lassign $at x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc eco_gate {master name at inputs} {
+    set inst [eco_new $master $name $at]
+    foreach {pin net} $inputs {
+        eco_connect $inst $pin $net
+    }
+    set output [expr {[string match sg13g2_or2_* $master] ? "X" : "Y"}]
+    return [eco_output $inst $output ${name}_out]
+}
+
+# The idle term stands among the fetch unit's registers that it reads, the
+# write term beside the result's tail, which the four entries' gates share.
+# Each drives a wire of about 1 mm and is taken at drive 2 where the library
+# has it; the second round repairs what still misses.
+set class_data [eco_root [eco_net {d_class\[1\]}]]
+set wide_net [eco_net eco_wide]
+set idle [eco_gate sg13g2_nor4_2 eco_band_header_idle \
+    [eco_flops_centre {u_fetch_ctrl.fetch_req_valid u_fetch_ctrl.fetch_rsp_ready u_fetch_ctrl.fill_last u_result.queue_full}] \
+    [list A [eco_flop_q u_fetch_ctrl.fetch_req_valid] B [eco_flop_q u_fetch_ctrl.fetch_rsp_ready] \
+        C [eco_flop_q u_fetch_ctrl.fill_last] D [eco_flop_q u_result.queue_full]]]
+set narrow_free [eco_gate sg13g2_nor2_2 eco_band_header_narrow \
+    [eco_flops_centre {u_fetch_ctrl.pass_active}] \
+    [list A [eco_flop_q u_fetch_ctrl.pass_active] B $wide_net]]
+set write_n [eco_gate sg13g2_nand4_1 eco_band_header_write_n \
+    [eco_flops_centre {u_result.tail[0] u_result.tail[1]}] \
+    [list A $class_data B [eco_flop_q u_band_sizer.d_valid] C $idle D $narrow_free]]
+set tail_q {}
+set tail_n {}
+for {set bit 0} {$bit < 2} {incr bit} {
+    set q [eco_flop_q "u_result.tail\[$bit\]"]
+    lappend tail_q $q
+    lappend tail_n [eco_gate sg13g2_inv_1 eco_band_header_tail_n_$bit [eco_flops_centre [list "u_result.tail\[$bit\]"]] [list A $q]]
+}
+for {set entry 0} {$entry < 4} {incr entry} {
+    set flop [eco_inst "u_result.entries\\\[$entry\\\].header\\\[17\\\]\$_DFFE_PP_"]
+    set d [[$flop findITerm D] getNet]
+    set at [$flop getLocation]
+    # nor3 of the tail bits that must be 0 for this entry and the inverted write
+    set t0 [expr {$entry & 1 ? [lindex $tail_n 0] : [lindex $tail_q 0]}]
+    set t1 [expr {$entry & 2 ? [lindex $tail_n 1] : [lindex $tail_q 1]}]
+    set hit [eco_gate sg13g2_nor3_1 eco_band_header_hit_$entry $at [list A $t0 B $t1 C $write_n]]
+    set data [eco_gate sg13g2_or2_1 eco_band_header_data_$entry $at [list A $d B $hit]]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $data
+    puts "band threshold: [$flop getName] reports the class of a narrow band"
+}
+
+# Place the compare beside the registers it reads
+# The fetch unit's spares stand at the centre of occ_fetch_ctrl's flops, about
+# 1,200 um west of the decision registers d_width and d_class, and a compare
+# left there put two long wires into the one-cycle fetch decision (3.1 ns
+# short at sign-off). The compare's gates move beside the d_width registers
+# and the gated class's AND beside the d_class register. The threshold
+# register stays on the configuration unit's leaves; it changes only with a
+# packet, and its outputs have the slack for the distance. Every other cell is
+# locked while the moved and copied cells are legalized, so none of them move.
 set compare_cells {
     u_fetch_ctrl_spare_inv_0 u_fetch_ctrl_spare_nor2_0 u_fetch_ctrl_spare_xor2_0
     u_fetch_ctrl_spare_mux2_0 u_config_spare_xor2_0 u_fetch_ctrl_spare_mux2_1

@@ -520,12 +520,17 @@ compare and the gating of the band class take spare gates of both units.
 Those spares stand at the centre of each unit's flops, far from the decision
 registers ``d_width`` and ``d_class``, so the script moves the compare's gates
 beside ``d_width`` and the gating AND beside ``d_class``, and adds a buffer
-beside each threshold flop that drives the compare alone. Every decision use
-of the band class moves to the gated class. A gate that feeds both a decision
-use and the class that the result reports is copied, and the copy takes the
-decision sinks. The gating AND, the last compare gate and the buffers copied
-on the class net are sized up. Every other cell is locked while the moved and
-new cells are legalized.
+beside each threshold flop that drives the compare alone. Every use of the
+band class except the D register's own hold path moves to the gated class; a
+gate that feeds both is copied, and the copy takes the other sinks. Synthesis
+folds each result entry's write enable and the class that it stores into
+shared gates, so the result headers' bit 17 moves with the decision and then
+takes the class back: a narrow band is decided as a block without a band and
+is pushed whenever ``decide`` holds, so each entry's bit 17 ORs in
+``class & narrow & decide & tail == entry``, from 17 new gates and buffers
+beside the fetch registers and the result's tail. The gating AND, the last compare gate
+and the buffers copied on the class net are sized up. Every other cell is
+locked while the moved and new cells are legalized.
 
 The first round times the new nets without wires, so the second round
 (variant ``eco``, ``ECO_REPAIR=timing``) reads the first round's extraction

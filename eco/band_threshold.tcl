@@ -456,21 +456,28 @@ proc eco_gate {master name at inputs} {
     foreach {pin net} $inputs {
         eco_connect $inst $pin $net
     }
-    set output [expr {[string match sg13g2_or2_* $master] ? "X" : "Y"}]
+    set output [expr {[regexp {^sg13g2_(or|and|buf)} $master] ? "X" : "Y"}]
     return [eco_output $inst $output ${name}_out]
 }
 
-# The idle term stands among the fetch unit's registers that it reads, the
-# write term beside the result's tail, which the four entries' gates share.
-# Each drives a wire of about 1 mm and is taken at drive 2 where the library
-# has it; the second round repairs what still misses.
+# The idle and narrow terms stand beside the fetch unit's registers that they
+# read, each with a buffer that drives the wire of about 1 mm to the write
+# term: a nor4 driving it alone left 3.5 ns of slew at the slow corner, over
+# the limit of 2.5 ns. The write term stands beside the result's tail, which
+# the four entries' gates share. Each tail bit already drives seven pins, so
+# it gets one inverter, and a second inverter gives the true bit to the
+# entries; eight pins is the fanout limit.
+proc eco_buffered {master name at inputs} {
+    set raw [eco_gate $master $name $at $inputs]
+    return [eco_gate sg13g2_buf_4 ${name}_buffer $at [list A $raw]]
+}
 set class_data [eco_root [eco_net {d_class\[1\]}]]
 set wide_net [eco_net eco_wide]
-set idle [eco_gate sg13g2_nor4_2 eco_band_header_idle \
+set idle [eco_buffered sg13g2_nor4_1 eco_band_header_idle \
     [eco_flops_centre {u_fetch_ctrl.fetch_req_valid u_fetch_ctrl.fetch_rsp_ready u_fetch_ctrl.fill_last u_result.queue_full}] \
     [list A [eco_flop_q u_fetch_ctrl.fetch_req_valid] B [eco_flop_q u_fetch_ctrl.fetch_rsp_ready] \
         C [eco_flop_q u_fetch_ctrl.fill_last] D [eco_flop_q u_result.queue_full]]]
-set narrow_free [eco_gate sg13g2_nor2_2 eco_band_header_narrow \
+set narrow_free [eco_buffered sg13g2_nor2_1 eco_band_header_narrow \
     [eco_flops_centre {u_fetch_ctrl.pass_active}] \
     [list A [eco_flop_q u_fetch_ctrl.pass_active] B $wide_net]]
 set write_n [eco_gate sg13g2_nand4_1 eco_band_header_write_n \
@@ -479,9 +486,11 @@ set write_n [eco_gate sg13g2_nand4_1 eco_band_header_write_n \
 set tail_q {}
 set tail_n {}
 for {set bit 0} {$bit < 2} {incr bit} {
-    set q [eco_flop_q "u_result.tail\[$bit\]"]
-    lappend tail_q $q
-    lappend tail_n [eco_gate sg13g2_inv_1 eco_band_header_tail_n_$bit [eco_flops_centre [list "u_result.tail\[$bit\]"]] [list A $q]]
+    set register "u_result.tail\[$bit\]"
+    set at [eco_flops_centre [list $register]]
+    set inverted [eco_gate sg13g2_inv_1 eco_band_header_tail_n_$bit $at [list A [eco_flop_q $register]]]
+    lappend tail_n $inverted
+    lappend tail_q [eco_gate sg13g2_inv_1 eco_band_header_tail_$bit $at [list A $inverted]]
 }
 for {set entry 0} {$entry < 4} {incr entry} {
     set flop [eco_inst "u_result.entries\\\[$entry\\\].header\\\[17\\\]\$_DFFE_PP_"]

@@ -381,9 +381,11 @@ The band threshold revision (``anguilla_occ_eco``) classifies narrow bands
 from the vector edge alone, without windows. It waits for picture-quality
 approval. The base ships without it, and both are delivered. The revision
 is made on the routed base in two rounds. The first takes the threshold
-register and the new logic from the spare cells beside ``occ_config`` and
-``occ_fetch_ctrl``, moves the compare's gates beside the decision registers
-and adds buffers, and the second repairs its timing. At most 400 cells are
+register and the compare from the spare cells beside ``occ_config`` and
+``occ_fetch_ctrl``, moves the compare's gates beside the decision registers,
+gates the band class that the fetch decision reads, and adds buffers and 18
+new cells that give the result header the ungated class; the second repairs
+its timing (``doc/plan.rst``, "Layout change"). At most 400 cells are
 added or moved. Ports, pins, outline, grid and clock tree stay as in the
 base, and its pins must pass the same check against the same table. The new
 flops are spare scan flops that already sat on the chains, so the chains keep

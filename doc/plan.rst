@@ -527,7 +527,7 @@ folds each result entry's write enable and the class that it stores into
 shared gates, so the result headers' bit 17 moves with the decision and then
 takes the class back: a narrow band is decided as a block without a band and
 is pushed whenever ``decide`` holds, so each entry's bit 17 ORs in
-``class & narrow & decide & tail == entry``, from 17 new gates and buffers
+``class & narrow & decide & tail == entry``, from 18 new gates and buffers
 beside the fetch registers and the result's tail. The gating AND, the last compare gate
 and the buffers copied on the class net are sized up. Every other cell is
 locked while the moved and new cells are legalized.

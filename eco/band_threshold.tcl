@@ -466,13 +466,16 @@ proc eco_gate {master name at inputs} {
 # the limit of 2.5 ns. The write term stands beside the result's tail, which
 # the four entries' gates share. Each tail bit already drives seven pins, so
 # it gets one inverter, and a second inverter gives the true bit to the
-# entries; eight pins is the fanout limit.
+# entries; eight pins is the fanout limit. The compare's wide term is on the
+# fetch decision's worst path, so the narrow term reads it through a buffer
+# beside the compare: read straight, its wire of 760 um put 183 fF on the
+# compare's last gate, and sign-off missed setup by 0.059 ns on that path.
 proc eco_buffered {master name at inputs} {
     set raw [eco_gate $master $name $at $inputs]
     return [eco_gate sg13g2_buf_4 ${name}_buffer $at [list A $raw]]
 }
 set class_data [eco_root [eco_net {d_class\[1\]}]]
-set wide_net [eco_net eco_wide]
+set wide_net [eco_gate sg13g2_buf_4 eco_band_header_wide_buffer [eco_centre $width] [list A [eco_net eco_wide]]]
 set idle [eco_buffered sg13g2_nor4_1 eco_band_header_idle \
     [eco_flops_centre {u_fetch_ctrl.fetch_req_valid u_fetch_ctrl.fetch_rsp_ready u_fetch_ctrl.fill_last u_result.queue_full}] \
     [list A [eco_flop_q u_fetch_ctrl.fetch_req_valid] B [eco_flop_q u_fetch_ctrl.fetch_rsp_ready] \

@@ -142,9 +142,9 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
      - spare clusters within 250 um of every register, with spare diodes; revision on metal and via layers alone; not signed off
    * - :doc:`rev6_tag_wrap`
      - ``54ce046``
-     - ``cb39bfa`` (r20), ``204f215`` (r21, and r22 from an empty ``build/``), revision script ``32bd9d0``
-     - GDS and recorded sign-off of the base; revision laid out and signed off with the first script
-     - base +0.147 ns at sign-off; revision +0.14 ns (flow)
+     - ``cb39bfa`` (r20), ``204f215`` (r21, and r22 from an empty ``build/``), revision scripts ``32bd9d0`` to ``8705475``
+     - GDS and recorded sign-off of the base; revision laid out four more times, its last sign-off in DRC at the record
+     - base +0.147 ns at sign-off; revision +0.126 ns at sign-off
      - 0
      - base +0.102 ns at sign-off
      - 0 at global route

@@ -22,3 +22,4 @@ revision,rtl_commit,flow_commit,stage,variant,fetch_loop_to_registers_ns,fetch_l
 5,3fe3c39,d948c3a,routed (sign-off corner parasitics),final,-0.012,0.498,-0.119,-0.12,1.246,metal_eco.rst
 5 with the band threshold,3fe3c39 and eco/rtl.patch,d948c3a,routed (sign-off corner parasitics),eco,-0.989,-0.586,-0.989,-4.97,1.246,metal_eco.rst
 6,54ce046,204f215,routed (sign-off corner parasitics),final,0.147,2.039,0.147,0.00,1.314,rev6_tag_wrap.rst
+6 with the band threshold,54ce046 and eco/rtl.patch,8705475,routed (sign-off corner parasitics),eco,0.126,0.909,0.126,0.00,1.314,rev6_tag_wrap.rst

@@ -196,10 +196,80 @@ decision logic through ``_62222_`` (``nor2``): synthesis folded the queue
 entry's write enable and the reported class into the same gates, so no sink
 of the class net is a data use alone, and any gate that the script moves
 onto the gated class also changes the header. Judging sinks by the
-registers that they reach cannot separate the two here. The next step is
-to leave the header logic on the ungated class by construction, for
-example by giving each entry's ``header[17]`` a new multiplexer from the
-ungated class under the entry's write enable, and to prove it with
-``equiv`` before the full sign-off. The ``rtl`` check also reports 13
-registers of the patched RTL without a partner (``d_prev_x_bg``), which
-was not looked into. The revision of RTL revision 6 is not signed off.
+registers that they reach cannot separate the two here.
+
+The header term (``5476883`` to ``8705475``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``5476883`` stops separating them. Every use of the class except
+the D register's own hold path moves to the gated class, so each entry's
+``header[17]`` loads ``w ? gated class : q`` with the revision's write
+enable ``w``. The class differs from the gated class only for a narrow
+band, which the revision decides as a block without a band and pushes
+whenever ``decide`` holds, so each entry's bit 17 now ORs in
+``class & narrow & decide & tail == entry``, from new gates. On the edit
+applied to the base's final database without routing (OpenROAD, the
+script alone), sign-off's ``equiv`` and ``rtl`` passed in 14 s and 88 s;
+the 13 ``d_prev_x_bg`` registers without partner were gone with the
+difference.
+
+Three layouts of the revision followed on the r21 base, each with ``make
+eco-layout THREADS=6``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - script
+     - flow after the second round
+     - sign-off
+   * - ``5476883``
+     - setup +0.11 ns, hold +0.10 ns
+     - ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir`` passed;
+       ``electrical`` failed: the idle term's ``nor4_2`` drove its 1.1 mm
+       wire at 3.47 ns of slew (limit 2.51), and the result's tail bits
+       had a fanout of 10 (limit 8). Stopped during DRC.
+   * - ``83a06bd``
+     - setup -0.06 ns, hold +0.10 ns
+     - ``slack`` failed, -0.059 ns from ``u_config.band_threshold[1]``
+       to ``u_edge_detect.m_a_x[9]``: the narrow term's gate beside
+       ``pass_active`` hung a 760 um wire on the compare's last ``nand2_2``
+       (183 fF, 0.89 ns of slew) on the fetch decision's worst path.
+       Stopped during DRC.
+   * - ``8705475``
+     - setup +0.13 ns, hold +0.10 ns
+     - see below
+
+``83a06bd`` gives the idle and narrow terms a ``buf_4`` each for their long
+wires and feeds each tail bit to one inverter, whose second inverter gives
+the entries the true bit (fanout 8). ``8705475`` reads the compare's wide
+output through a ``buf_4`` beside the compare. The script now adds 18
+cells for the header term.
+
+Sign-off of the revision at ``8705475``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff THREADS=14`` on that layout (r21): ``make check-tree``
+read 136.7 ps as the worst clock pin at typical (0 leaves over 150 ps),
+and the recorded sign-off passed every group that had ended when this
+record was written, ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``,
+``electrical``, ``slack``, ``frozen`` and ``lvs`` among them:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      10 of 10 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          11 of 11 items passed, 772 s
+
+DRC, with the kit's extra rules, was still running then: one deck of the
+extra rules had taken 130 minutes on one core. The verdict, the recorded
+figures and the project's checks that follow it in ``make eco-signoff``
+(scan flush, layout, pins, ``check-eco``, four-state) are not in this
+record yet. ``make report STAGE=6_final VARIANT=eco`` on the layout:
+core_clk setup +0.126 ns at slow (fetch loop to registers, from
+``u_fetch_ctrl.advanced``), +0.909 ns to the window SRAM addresses,
+mem_clk +1.314 ns.

@@ -15,36 +15,43 @@ routed base.
 
 ## Status
 
-**RTL revision 6: the base is signed off, the band threshold revision is
-not.** Revision 6 (commit `54ce046`) repairs the window tag clear. A tag
-holds the input frame number modulo 16, and revision 5 cleared the tags only
-in band decisions, so after 16 input frames without a band block (or, on the
-band threshold revision, with narrow bands only) an old tag matched the same
-number again and a block was matched on an earlier picture. The tags are
-now cleared at any decision whose `luma_frame` differs from that of the
-decision before it, and `doc/interface.rst` states when the responder may
-give a frame number a new picture. The cases `wrap` and `eco_wrap` fail on
-revision 5 and pass on revision 6. The layout uses the flow of release 1.1
-with three corrections found on its first layout (`cb39bfa`, `204f215`,
-`cb8adc5`) and one in the revision's script (`32bd9d0`); run record
-`runs/rev6_tag_wrap.rst`.
+**RTL revision 6: the base is signed off; the band threshold revision's
+sign-off was still in DRC at this commit.** Revision 6 (commit `54ce046`)
+repairs the window tag clear. A tag holds the input frame number modulo 16,
+and revision 5 cleared the tags only in band decisions, so after 16 input
+frames without a band block (or, on the band threshold revision, with
+narrow bands only) an old tag matched the same number again and a block was
+matched on an earlier picture. The tags are now cleared at any decision
+whose `luma_frame` differs from that of the decision before it, and
+`doc/interface.rst` states when the responder may give a frame number a new
+picture. The cases `wrap` and `eco_wrap` fail on revision 5 and pass on
+revision 6. The layout uses the flow of release 1.1 with three corrections
+found on its first layout (`cb39bfa`, `204f215`, `cb8adc5`); the revision's
+script was reworked in `32bd9d0`, `5476883`, `83a06bd` and `8705475`; run
+record `runs/rev6_tag_wrap.rst`.
 
 - **Base**: `make signoff` at commit `204f215` (build r21) gave SIGNOFF PASS
   in the recorded sign-off, DRC with the kit's extra rules included, and
   the scan flush passed. The layout check first failed on antenna diodes
   counted as clock sinks; with `cb8adc5` it passed on the same database, as
   did the pin and four-state checks. A second build from an empty `build/`
-  at `204f215` reproduced the cell classes and routing exactly. The release
-  run (`make release`) was not made.
-- **Band threshold revision**: its first layout on that base failed
-  `equiv`, `rtl` and `gatesim`, because the script gated the class that the
-  result reports as well as its decision uses (5 registers differ). With
-  the correction of `32bd9d0` one register still differs
-  (`u_result.entries[0].header[17]`): synthesis folds that entry's write
-  enable and the reported class into shared gates, which moving the class's
-  decision uses cannot separate. The failed items stand in
-  `signoff/pending`, and the revision's rows in `runs/signoff.csv` are those
-  of the first failed run.
+  at `204f215` reproduced the cell classes and routing exactly. `make
+  release-base` on the same layout at `5476883` (flow files unchanged
+  since `204f215`) gave SIGNOFF PASS in every group (the release leaves the
+  extra DRC rules out above 10,000 cells).
+- **Band threshold revision**: synthesis folds each result entry's write
+  enable and the class that it stores into shared gates, so the script now
+  moves every use of the class onto the gated class and gives each entry's
+  header bit 17 the class of a narrow band back through 18 new cells
+  (`5476883`, with buffers from `83a06bd` and `8705475` after sign-off found
+  slew, fanout and a 0.059 ns setup miss on the first two layouts). On the
+  layout of `8705475` the recorded sign-off passed every group that had
+  ended at this commit (`equiv`, `rtl`, `gatesim`, `power`, `ir`,
+  `electrical`, `slack`, `frozen`, `lvs` and 19 more); DRC with the kit's
+  extra rules had run 130 minutes and not ended. Its verdict, the recorded
+  figures (the revision's rows of `runs/signoff.csv` are still those of the
+  first failed run), the revision's project checks and `make release-eco`
+  are open.
 - **Releases 1.1 (`89a4ce2`) and 1.0 (`b18347e`)** are signed off in both
   revisions, and `make signoff` in a checkout of either rebuilds it, but both
   carry the tag fault above.
@@ -53,7 +60,7 @@ with three corrections found on its first layout (`cb39bfa`, `204f215`,
   build. Its scripts and checks are in `eco/metal_only/` and run with the
   flow of commit `7e97a31` (`runs/metal_eco.rst`).
 
-`.ci/run` passed from a fresh clone with an empty HOME at `cb8adc5`, the
+`.ci/run` passed from a fresh clone with an empty HOME at `8705475`, the
 last commit that changed code, flow or checks (12 checks, the revision's
 bench among them).
 
@@ -84,8 +91,8 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 | layout, pins, four-state | project checks | passed | `LAYOUT CHECK PASS` (with `cb8adc5`), 540 of 540 pins, `XCHECK PASS` | met |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | met | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | met |
 | power | reported | 50.6 mW | 50.66 mW on the workload | reported |
-| sign-off | SIGNOFF PASS | PASS | PASS with `--record`; `--release` not run | met |
-| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | two layouts: `equiv` 5 and then 1 register different, `rtl`, `gatesim`, `power`, `ir` failed; 25 other groups passed on the first, flow setup +0.14 ns, hold +0.10 ns, 17 cells touched | open |
+| sign-off | SIGNOFF PASS | PASS | PASS with `--record` (`204f215`) and with `--release` (`5476883`) | met |
+| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | layout of `8705475`: setup +0.126 ns, hold +0.102 ns at sign-off, clock pins 136.7 ps (`make check-tree`), fetch loop +0.126 / +0.909 ns; every group that had ended passed, DRC still running | open |
 
 ## What is closed and what is open
 
@@ -94,12 +101,10 @@ cases, and the base revision at every target with SIGNOFF PASS.
 
 Open:
 
-- **The band threshold revision of revision 6**, listed in
-  `signoff/pending`. The revision script must keep each queue entry's
-  `header[17]` on the ungated class by construction (for example a new
-  multiplexer under the entry's write enable) and pass `equiv` before a full
-  sign-off; then the revision's project checks and `make release` of both
-  revisions.
+- **The band threshold revision of revision 6**: the recorded sign-off of
+  the layout of `8705475` had not ended (DRC), so its verdict and figures,
+  the revision's project checks (`signoff/pending`, `eco-checks`) and
+  `make release-eco` are open.
 - The layout check's diode rule was changed after the check had run once on
   the base; that it still fails on a clock net with more than eight real
   sinks was not shown on a database.

@@ -315,7 +315,8 @@ Sign-off also gives the power of each revision on its sustained workload, the
 ``workload`` case for the base and ``eco_workload`` (a threshold of 4) for the
 band threshold revision. On the base of RTL revision 6 (commit ``204f215``,
 ``runs/rev6_tag_wrap.rst``) sign-off measured 0.167% (2.01 mV), which leaves
-2.83% for the chip grid, and 50.66 mW on the workload.
+2.83% for the chip grid, and 50.66 mW on the workload; on the band threshold
+revision laid out at ``8705475`` it measured 0.167% (2.01 mV) and 49.28 mW.
 
 Fill
 ~~~~

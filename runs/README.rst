@@ -143,14 +143,14 @@ and stage, and ``signoff.csv`` the figures of the last recorded sign-off.
    * - :doc:`rev6_tag_wrap`
      - ``54ce046``
      - ``cb39bfa`` (r20), ``204f215`` (r21, and r22 from an empty ``build/``), revision scripts ``32bd9d0`` to ``8705475``
-     - GDS and recorded sign-off of the base; revision laid out four more times, its last sign-off in DRC at the record
+     - GDS and recorded sign-off of both revisions; the revision laid out four more times, signed off at ``8705475``
      - base +0.147 ns at sign-off; revision +0.126 ns at sign-off
      - 0
      - base +0.102 ns at sign-off
      - 0 at global route
-     - 0 in every deck (base)
+     - 0 in every deck (both)
      - 797,358 um2 (51.81%)
-     - tags cleared at every decision; reset nets kept from gpl rebuffering; far gated registers grouped; diodes left out of the clock sink count; base signed off, revision open
+     - tags cleared at every decision; reset nets kept from gpl rebuffering; far gated registers grouped; diodes left out of the clock sink count; header term of the revision built by construction; both signed off
 
 Figures at placement and after the tree are from ``make report`` on
 placement parasitics with ideal or propagated clocks. Routed figures are from

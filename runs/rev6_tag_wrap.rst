@@ -249,27 +249,65 @@ cells for the header term.
 Sign-off of the revision at ``8705475``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-signoff THREADS=14`` on that layout (r21): ``make check-tree``
-read 136.7 ps as the worst clock pin at typical (0 leaves over 150 ps),
-and the recorded sign-off passed every group that had ended when this
-record was written, ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir``,
-``electrical``, ``slack``, ``frozen`` and ``lvs`` among them:
+.. image:: images/rev6_eco_8705475.png
+   :alt: Band threshold revision of RTL revision 6 at 8705475, cells by kind
+
+``make eco-signoff THREADS=14`` on that layout (r21) passed everything:
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        39 of 39 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  gatesim      10 of 10 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  frozen       5 of 5 items passed
+   clock_tree: worst sink slew 136.7 ps on leaf clkbuf_5_5_0_u_win_align.rows\[1\].prev_clk, limit 150.0 ps, 0 leaves over
+   PASS  electrical   19 of 19 items passed, 127 s
+   PASS  slack        39 of 39 items passed, 130 s
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  gatesim      10 of 10 items passed, 204 s
+   PASS  frozen       5 of 5 items passed, 254 s
+   PASS  rtl          6 of 6 items passed, 531 s
    PASS  lvs          11 of 11 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 9097 s
+   SIGNOFF PASS anguilla_occ_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SCAN FLUSH PASS
+   LAYOUT CHECK PARTIAL (spare cells not judged)
+   check_pins: passed
+   ECO CHECK PASS
+   XCHECK PASS
 
-DRC, with the kit's extra rules, was still running then: one deck of the
-extra rules had taken 130 minutes on one core. The verdict, the recorded
-figures and the project's checks that follow it in ``make eco-signoff``
-(scan flush, layout, pins, ``check-eco``, four-state) are not in this
-record yet. ``make report STAGE=6_final VARIANT=eco`` on the layout:
-core_clk setup +0.126 ns at slow (fetch loop to registers, from
-``u_fetch_ctrl.advanced``), +0.909 ns to the window SRAM addresses,
-mem_clk +1.314 ns.
+The layout check judges no spare cells on a revision (``CHECK_SPARES=0``),
+since the revision takes some of them; every other item of it passed
+(clock fanout at most 8, 51.8% utilization). One deck of the kit's extra
+DRC rules set the DRC time, 9,097 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (recorded sign-off)
+     - base, ``204f215``
+     - revision, ``8705475``
+   * - setup at slow
+     - +0.147 ns
+     - +0.126 ns
+   * - hold at fast
+     - +0.102 ns
+     - +0.102 ns
+   * - clock slew at typical
+     - 134.89 ps
+     - 134.90 ps
+   * - cell area, utilization
+     - 797,358 um2, 51.81%
+     - 797,661 um2, 51.82%
+   * - static IR drop
+     - 0.167% (2.01 mV)
+     - 0.167% (2.01 mV)
+   * - power on the workload
+     - 50.66 mW (``workload``)
+     - 49.28 mW (``eco_workload``, threshold 4)
+   * - cells added and moved
+     -
+     - 28 and 11 (39 of 400)
+   * - fetch loop (``make report``)
+     - +0.147 ns, +2.039 ns
+     - +0.126 ns (from ``u_fetch_ctrl.advanced``), +0.909 ns
+
+``runs/signoff.csv`` holds both revisions' figures as these runs wrote
+them.

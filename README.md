@@ -15,8 +15,7 @@ routed base.
 
 ## Status
 
-**RTL revision 6: the base is signed off; the band threshold revision's
-sign-off was still in DRC at this commit.** Revision 6 (commit `54ce046`)
+**RTL revision 6: both revisions are signed off.** Revision 6 (commit `54ce046`)
 repairs the window tag clear. A tag holds the input frame number modulo 16,
 and revision 5 cleared the tags only in band decisions, so after 16 input
 frames without a band block (or, on the band threshold revision, with
@@ -45,13 +44,11 @@ record `runs/rev6_tag_wrap.rst`.
   header bit 17 the class of a narrow band back through 18 new cells
   (`5476883`, with buffers from `83a06bd` and `8705475` after sign-off found
   slew, fanout and a 0.059 ns setup miss on the first two layouts). On the
-  layout of `8705475` the recorded sign-off passed every group that had
-  ended at this commit (`equiv`, `rtl`, `gatesim`, `power`, `ir`,
-  `electrical`, `slack`, `frozen`, `lvs` and 19 more); DRC with the kit's
-  extra rules had run 130 minutes and not ended. Its verdict, the recorded
-  figures (the revision's rows of `runs/signoff.csv` are still those of the
-  first failed run), the revision's project checks and `make release-eco`
-  are open.
+  layout of `8705475` (build r21, on the base of `204f215`) `make
+  eco-signoff` gave SIGNOFF PASS in the recorded sign-off, DRC with the
+  kit's extra rules included, and the scan flush, pin, `check-eco` and
+  four-state checks passed; the layout check passed every item that it
+  judges on a revision (spare cells are not judged there).
 - **Releases 1.1 (`89a4ce2`) and 1.0 (`b18347e`)** are signed off in both
   revisions, and `make signoff` in a checkout of either rebuilds it, but both
   carry the tag fault above.
@@ -92,19 +89,15 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | met | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | met |
 | power | reported | 50.6 mW | 50.66 mW on the workload | reported |
 | sign-off | SIGNOFF PASS | PASS | PASS with `--record` (`204f215`) and with `--release` (`5476883`) | met |
-| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | layout of `8705475`: setup +0.126 ns, hold +0.102 ns at sign-off, clock pins 136.7 ps (`make check-tree`), fetch loop +0.126 / +0.909 ns; every group that had ended passed, DRC still running | open |
+| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | layout of `8705475`: SIGNOFF PASS with `--record`; setup +0.126 ns, hold +0.102 ns, clock slew 134.90 ps, 797,661 um2 (51.82%), IR 0.167%, 49.28 mW on `eco_workload`, fetch loop +0.126 / +0.909 ns, 39 cells touched | met |
 
 ## What is closed and what is open
 
 Closed for RTL revision 6: the tag clear in RTL, model and documents, its
-cases, and the base revision at every target with SIGNOFF PASS.
+cases, and both revisions at every target with SIGNOFF PASS.
 
 Open:
 
-- **The band threshold revision of revision 6**: the recorded sign-off of
-  the layout of `8705475` had not ended (DRC), so its verdict and figures,
-  the revision's project checks (`signoff/pending`, `eco-checks`) and
-  `make release-eco` are open.
 - The layout check's diode rule was changed after the check had run once on
   the base; that it still fails on a clock net with more than eight real
   sinks was not shown on a database.

@@ -310,4 +310,7 @@ DRC rules set the DRC time, 9,097 s.
      - +0.126 ns (from ``u_fetch_ctrl.advanced``), +0.909 ns
 
 ``runs/signoff.csv`` holds both revisions' figures as these runs wrote
-them.
+them. The release runs on the same layouts passed too: ``make
+release-base`` at ``5476883`` and ``make release-eco`` at ``7aec150``, each
+``SIGNOFF PASS`` in every group (DRC 552 s and 608 s, without the kit's
+extra rules, which a release leaves out above 10,000 cells).

@@ -48,7 +48,9 @@ record `runs/rev6_tag_wrap.rst`.
   eco-signoff` gave SIGNOFF PASS in the recorded sign-off, DRC with the
   kit's extra rules included, and the scan flush, pin, `check-eco` and
   four-state checks passed; the layout check passed every item that it
-  judges on a revision (spare cells are not judged there).
+  judges on a revision (spare cells are not judged there). `make
+  release-eco` on the same layout at `7aec150` gave SIGNOFF PASS in every
+  group.
 - **Releases 1.1 (`89a4ce2`) and 1.0 (`b18347e`)** are signed off in both
   revisions, and `make signoff` in a checkout of either rebuilds it, but both
   carry the tag fault above.
@@ -89,7 +91,7 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | met | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | met |
 | power | reported | 50.6 mW | 50.66 mW on the workload | reported |
 | sign-off | SIGNOFF PASS | PASS | PASS with `--record` (`204f215`) and with `--release` (`5476883`) | met |
-| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | layout of `8705475`: SIGNOFF PASS with `--record`; setup +0.126 ns, hold +0.102 ns, clock slew 134.90 ps, 797,661 um2 (51.82%), IR 0.167%, 49.28 mW on `eco_workload`, fetch loop +0.126 / +0.909 ns, 39 cells touched | met |
+| band threshold revision | every target above, at most 400 cells touched | met (21 cells) | layout of `8705475`: SIGNOFF PASS with `--record` and with `--release`; setup +0.126 ns, hold +0.102 ns, clock slew 134.90 ps, 797,661 um2 (51.82%), IR 0.167%, 49.28 mW on `eco_workload`, fetch loop +0.126 / +0.909 ns, 39 cells touched | met |
 
 ## What is closed and what is open
 

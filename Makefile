@@ -237,4 +237,11 @@ check-pins:
 check-pins-test:
 	@test -n "$(DB)" || { echo "check-pins-test: no database, give DB=path"; exit 1; }
 	scripts/check_pins_test.sh $(DB)
+
+# The layout check's two clock fanout results on faults planted in copies of
+# a finished database (scripts/check_layout_test.sh)
+.PHONY: check-layout-test
+check-layout-test:
+	@test -n "$(DB)" || { echo "check-layout-test: no database, give DB=path"; exit 1; }
+	scripts/check_layout_test.sh $(DB)
 include eco/eco.mk

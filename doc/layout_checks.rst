@@ -362,6 +362,26 @@ window SRAMs on leaves below ring entry clock gates reported 6 of 8. A placed
 database fails all three checks, and reports them ``NOT JUDGED`` with
 ``CHECK_PRE_TREE=1``.
 
+The fanout rows have a scripted test on the rule that leaves antenna diodes
+out. ``make check-layout-test DB=path`` runs ``scripts/check_layout_test.sh``,
+which writes three copies of a finished database with
+``scripts/fanout_probe.tcl`` and runs the layout check on each:
+
+- ``diodes``: the tree leaf with the most real sinks (at most 8) gets antenna
+  diodes, at least two and enough for more than eight input pins. The clock
+  fanout row must pass.
+- ``over``: flop clock pins move from other leaves onto that leaf until it
+  has nine real sinks. The clock fanout row must fail and name the leaf with
+  nine sinks.
+- ``unit``: flop clock pins move onto the leaf of a ``u_config`` or
+  ``u_fetch_ctrl`` flop until it has seven real sinks. The configuration and
+  fetch row must fail and name the leaf with seven sinks.
+
+Only these two rows are asserted. The other rows see a moved clock pin and no
+parasitics, and are printed but not judged. With both diode tests in the
+check changed to count diodes, the ``diodes`` case fails, so the test tells
+the two rules apart (seen on a tree database of the base at ``2216981``).
+
 Clock tree before sign-off
 --------------------------
 

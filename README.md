@@ -129,6 +129,7 @@ Open:
 | `make finish` | the routed-database stage on the base route in two rounds: clock sinks, slew and capacitance, setup and hold, open nets (variant `final_first`), then setup and hold again on its extraction (variant `final`), each with fill and GDS |
 | `make signoff` | every result from the committed files: the whole flow, then side by side the base's full sign-off with `--record` and its clock, scan flush, layout, pin and four-state checks (`make base-signoff`) and the revision's layout, sign-off and checks (`make eco-signoff`), then `make views` |
 | `make legal-probe` | plants one overlap in the finished base and shows that `check_placement`, as the routed-database rounds call it, stops the script (`scripts/legal_probe.tcl`) |
+| `make check-layout-test DB=...` | the layout check's two clock fanout rows on faults planted in copies of a finished database: antenna diodes on a full leaf (must pass), a leaf with nine sinks and a configuration leaf with seven (must fail) (`scripts/check_layout_test.sh`) |
 | `make check-tree DB=... SPEF=...` | the clock tree of a finished database by level and master, each leaf's load and slew at typical, and every clock pin against 150 ps (`scripts/clock_tree.tcl`) |
 | `make buffer-slack STAGE=6_final VARIANT=final` | the repair buffers of a database binned by the setup slack through them (`flow/buffer_slack.tcl`) |
 | `make eco-model-test`, `make eco-bench` | the band threshold revision's model tests and bench on the patched copy in `build/eco` |

@@ -380,7 +380,9 @@ which writes three copies of a finished database with
 Only these two rows are asserted. The other rows see a moved clock pin and no
 parasitics, and are printed but not judged. With both diode tests in the
 check changed to count diodes, the ``diodes`` case fails, so the test tells
-the two rules apart (seen on a tree database of the base at ``2216981``).
+the two rules apart. All three cases came out as wanted on the finished base
+of ``2216981`` (build r22, ``runs/rev6_tag_wrap.rst``), and the diode rule
+change was seen there on its tree database.
 
 Clock tree before sign-off
 --------------------------

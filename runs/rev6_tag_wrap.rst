@@ -314,3 +314,24 @@ them. The release runs on the same layouts passed too: ``make
 release-base`` at ``5476883`` and ``make release-eco`` at ``7aec150``, each
 ``SIGNOFF PASS`` in every group (DRC 552 s and 608 s, without the kit's
 extra rules, which a release leaves out above 10,000 cells).
+
+Layout check test on the finished base (build r22)
+--------------------------------------------------
+
+The base was rebuilt from an empty ``build/`` at ``2216981``, whose flow
+files are those of ``204f215`` (``make finish THREADS=8``, about 2 h 50 min on
+this machine). ``make check-layout`` on its ``6_final.odb`` ended ``LAYOUT
+CHECK PASS`` with cells of 797,358 um2, as in build r21. ``make
+check-layout-test`` with the scripts of ``e894a84`` then judged three
+planted copies (3 passed, 0 failed)::
+
+    diodes: clknet_leaf_6_mem_clk now has 7 real sinks and 2 diodes
+      PASS  clock fanout: 1916 buffer and inverter nets, largest fanout 8 (...), limit 8
+    over:   clknet_leaf_6_mem_clk now has 9 real sinks and 0 diodes
+      FAIL  clock fanout: 1916 buffer and inverter nets, largest fanout 9 (clknet_leaf_6_mem_clk), limit 8
+    unit:   clknet_7_62_0_core_clk_regs now has 7 real sinks and 0 diodes
+      FAIL  config and fetch leaves: 1 of 179 over 6 sinks, largest 7 sinks, 0 flops off the tree
+
+On the base's ``4_cts.odb`` of the same build the three cases came out the
+same, and with both diode tests of ``scripts/check_layout.tcl`` changed to
+count diodes (a scratch copy, not committed) the ``diodes`` case failed.

@@ -96,13 +96,13 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 ## What is closed and what is open
 
 Closed for RTL revision 6: the tag clear in RTL, model and documents, its
-cases, and both revisions at every target with SIGNOFF PASS.
+cases, and both revisions at every target with SIGNOFF PASS. The layout
+check's fanout rows, which leave antenna diodes out, pass on a leaf with
+diodes and fail on a leaf of nine sinks and a configuration leaf of seven,
+planted in the finished base of build r22 (`make check-layout-test`).
 
 Open:
 
-- The layout check's diode rule was changed after the check had run once on
-  the base; that it still fails on a clock net with more than eight real
-  sinks was not shown on a database.
 - **DRC density**: the sign-off configurations leave the kit's density
   rules out, and `make density` fails them for want of fill
   (`runs/density_probe.rst`); the chip's fill has to meet them.

@@ -178,14 +178,42 @@ Cases
        class 0 decisions cleared the tags; then frames 9, 10 and 9 back to
        back, each ending in a band block, so that the first block of each
        frame waits in D behind a pass
+   * - ``kinds``
+     - 4,681
+     - one beat of each unknown kind 2 to 15 before the first packet, at
+       column 0, inside row 0, between the rows, before the last vector and
+       after the last row of a two-row frame, and inside the row of a
+       one-row frame; each beat carries the payload of a vector far from
+       the background, so that a beat stored as a vector would add an edge
+       and move the rest of its row by a column
 
 The bench runs each case to its cycle limit, which is the model's cycle count
 plus a tenth and 200 cycles.
 
 Sign-off's bench check takes at most twelve runs, and ``design.json`` holds
-the twelve cases above ``wrap``. ``wrap`` runs as an extra bench in
-``signoff/anguilla_occ.toml``, so it counts in the coverage and mutant
-checks, each of which fails when a run fails with no mutant on.
+the twelve cases above ``wrap``. ``wrap`` and ``kinds`` run as extra benches
+in ``signoff/anguilla_occ.toml``, so they count in the coverage and mutant
+checks, each of which fails when a run fails with no mutant on. At a
+release, sign-off counts the design's own bench alone, so neither counts
+there.
+
+Of the kinds that are not 0 or 1, only kind 8 has bits ``[34:32]`` of
+kind 0 and only kind 9 those of kind 1. The thirteen other cases offer
+neither: ``frames`` sends one beat of kind 2 inside a row and one of kind 15
+after a frame's rows, ``random`` one of kind 7 after a frame's rows, and
+``wrap`` beats of kind 2 after a frame's rows (the model's drop counters).
+A decode of the kind from three bits therefore leaves every trace of those
+cases as it was. In a copy of the model whose vector test reads
+``kind & 7``, and in another whose packet test does, ``model/gen_cases.py
+--out`` to a scratch folder wrote results and requests that differ from the
+committed ones in ``kinds`` alone, and ``kinds`` missed its goals. In a copy
+of the checkout whose ``rtl/occ_vec_ingress.v`` decodes ``head_vector`` from
+``head[34:32]``, ``signoff run signoff/anguilla_occ.toml --only
+design,bench,coverage`` passed all twelve runs of the bench and failed the
+coverage check on the run of ``kinds``, whose first fetch request came at
+cycle 590 in place of 843 and to another address. With ``head_config``
+decoded from ``head[34:32]`` in the same way, the bench again passed and
+``kinds`` failed with no result by cycle 5,349 of 720 expected.
 
 Limitations
 -----------

@@ -181,13 +181,18 @@ and the model, and none was proved.
        ``e_bg_y``
      - Blocks leave the reader four enabled cycles apart, so while D waits
        M, E and B hold no block. The ``stall`` case asserts this in every
-       stall cycle, and the model confirms it for all thirteen cases.
+       stall cycle, and the model confirms it for all fourteen cases.
    * - ``decide`` stuck at 1 in ``clear_tags`` (``occ_fetch_ctrl``)
      - The tags are then also cleared in cycles without a decision, when the
        block in D or the one about to enter it has a new ``luma_frame``. No
        fill runs in such a cycle, because the block whose decision started a
        fill stays in D until it hits and has the last decided ``luma_frame``.
        The next decision clears the tags anyway.
+
+A kind decoded from bits ``[34:32]`` alone, in ``head_vector`` or in
+``head_config`` of ``occ_vec_ingress``, is not a single-bit mutant of the
+draw. The ``kinds`` case catches either, and the bench's twelve runs do not
+(:doc:`model`, the section on the cases).
 
 ``change_held`` stuck at 0 (frame change of a block that waits in D)
 survived the draw on revision 5. The ``wrap`` case catches it, and ``eco_wrap`` does
@@ -247,10 +252,10 @@ in cycle ``d - 1`` counts for the decision in cycle ``d``, one taken in cycle
 lets the decision at ``d + 50`` take the block without windows.
 
 A threshold of 0 must leave every base trace as it is. The revision's model
-reproduces the thirteen base folders exactly, which ``make eco-model-test``
+reproduces the fourteen base folders exactly, which ``make eco-model-test``
 checks with ``--revision eco --check``. The design's own bench holds at most
 twelve runs, so ``signoff/anguilla_occ_eco.toml`` runs the five revision cases
-as the bench and the thirteen base cases on the patched RTL as an extra bench.
+as the bench and the fourteen base cases on the patched RTL as an extra bench.
 The extra runs count in coverage and mutants, and each of those checks fails
 when any run fails with no mutant on. The bench check itself lists only the
 five revision runs.

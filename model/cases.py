@@ -341,6 +341,52 @@ def wrap():
                 stream.beats, latency=16)
 
 
+# Beats of unknown kinds
+
+def far_vector(kind):
+    """Return a vector far from the background and from its neighbours, one for each kind."""
+    return (-300 + 20 * kind, 200 - 10 * kind, 30)
+
+
+def unknown_kinds(stream, gap=0):
+    """Send one beat of each unknown kind 2 to 15, each with the payload of a far vector."""
+    for kind in range(2, 16):
+        stream.raw(kind << 32 | vector_beat(*far_vector(kind)) & 0xFFFFFFFF, gap=gap)
+
+
+def kinds():
+    stream = Stream()
+
+    # No frame open yet
+    unknown_kinds(stream)
+
+    # A frame of two rows with band blocks, and unknown kinds at column 0, inside row 0,
+    # between the rows, before the frame's last vector and after it
+    field = blank(2)
+    paint(field, 0, 60, 2, 66, (-44, 40, 30))
+    paint(field, 1, 180, 2, 186, (40, 8, 30))
+    stream.packet(phase=8, edge_threshold=12, height=2, luma_frame=4)
+    unknown_kinds(stream)
+    stream.vectors(field[0][:100])
+    unknown_kinds(stream, gap=3)
+    stream.vectors(field[0][100:])
+    unknown_kinds(stream)
+    stream.vectors(field[1][:COLUMNS - 1])
+    unknown_kinds(stream)
+    stream.vectors(field[1][COLUMNS - 1:])
+    unknown_kinds(stream)
+
+    # A frame of one row sent back to back with the first
+    field = blank(1)
+    paint(field, 0, 20, 1, 24, (36, -40, 30))
+    stream.packet(phase=4, edge_threshold=12, height=1, luma_frame=5)
+    stream.vectors(field[0][:150])
+    unknown_kinds(stream)
+    stream.vectors(field[0][150:])
+    return Case("kinds", "beats of every unknown kind before, inside and after the rows of a frame",
+                stream.beats, latency=8)
+
+
 # Directed classification
 
 def edges_field():
@@ -516,7 +562,7 @@ def stall():
 
 
 CASES = (workload, reset_core, reset_mem, backpressure, frames, reach, backtoback, tagclear, edges,
-         random_case, bottom, stall, wrap)
+         random_case, bottom, stall, wrap, kinds)
 
 
 # Goals that each case must reach in the model
@@ -833,6 +879,31 @@ def wrap_goals(case, trace):
     ] + changes_behind_pass_goals(trace, frames)
 
 
+def kinds_goals(case, trace):
+    frames = frame_decisions(trace)
+    counts = trace.counters
+
+    def dropped(state, least):
+        return all(counts.get(f"dropped_kind_{kind}_{state}", 0) >= least for kind in range(2, 16))
+
+    goals = [
+        ("each unknown kind dropped before the first packet", dropped("closed", 1)),
+        ("each unknown kind dropped four times while frame 0 takes rows and once in frame 1",
+         dropped("open", 5)),
+        ("each unknown kind dropped after frame 0's last row", dropped("complete", 1)),
+        ("no other beat dropped", counts.get("dropped_beats", 0) == 14 * 7),
+        ("two frames open", len(trace.packets) == 2),
+    ]
+    for index, rows in enumerate((2, 1)):
+        decisions = [block for _, block, outcome in frames[index] if outcome in ("taken", "hit")]
+        goals.append((f"frame {index} decides {rows * COLUMNS} blocks over rows {list(range(rows))}",
+                      len(decisions) == rows * COLUMNS
+                      and {block.row for block in decisions} == set(range(rows))))
+        goals.append((f"frame {index} has band blocks in every row",
+                      {block.row for block in decisions if block.band} == set(range(rows))))
+    return goals
+
+
 GOALS = {
     "workload": workload_goals,
     "reset_core": reset_core_goals,
@@ -847,4 +918,5 @@ GOALS = {
     "bottom": bottom_goals,
     "stall": stall_goals,
     "wrap": wrap_goals,
+    "kinds": kinds_goals,
 }

@@ -559,6 +559,14 @@ def step(core, cycle, source, responder, case, trace, revision="base"):
             trace.packets.append((cycle, core.config))
         elif kind != KIND_VECTOR or not core.frame_open or core.row_count >= core.config.height:
             trace.count("dropped_beats")
+            if kind != KIND_VECTOR:
+                if not core.frame_open:
+                    state = "closed"
+                elif core.row_count >= core.config.height:
+                    state = "complete"
+                else:
+                    state = "open"
+                trace.count(f"dropped_kind_{kind}_{state}")
         elif core.descriptors[core.fill_slot] is None:
             core.words[core.fill_slot][core.column] = decode_vector(payload)
             core.column += 1

@@ -58,6 +58,12 @@ top = "anguilla_occ_tb"
 files = ["tb/anguilla_occ_tb.sv"]
 plusargs = ["+test=wrap"]
 
+# Beats of every unknown kind before, inside and after the rows of a frame
+[[extra_bench]]
+top = "anguilla_occ_tb"
+files = ["tb/anguilla_occ_tb.sv"]
+plusargs = ["+test=kinds"]
+
 [power]
 mode = "func"
 workload = "test=workload"

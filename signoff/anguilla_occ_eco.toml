@@ -40,6 +40,7 @@ plusargs = [
     "+test=bottom",
     "+test=stall",
     "+test=wrap",
+    "+test=kinds",
 ]
 
 [[macro]]

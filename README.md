@@ -75,7 +75,7 @@ parasitics, 5% OCV, 3% setup uncertainty and 50 ps hold uncertainty. The
 | target | required | 1.1 base | revision 6 base | status |
 |---|---|---|---|---|
 | throughput, sustained workload | at most 22.8 cycles a block | 20.576 | 20.576 cycles a block (`workload` case) | met |
-| function | traces equal to the model | met | `bench` (12 runs), `wrap` as extra bench, `gatesim`, `equiv`, `rtl` pass | met |
+| function | traces equal to the model | met | `bench` (12 runs), `wrap` and `kinds` as extra benches, `gatesim`, `equiv`, `rtl` pass | met |
 | core_clk setup, 133 MHz | slack at least 0 | +0.185 ns | +0.147 ns at slow, 0 failing endpoints | met |
 | mem_clk setup, 150 MHz | slack at least 0 | +1.306 ns | +1.314 ns at slow (`make report`) | met |
 | hold, every corner, both modes | slack at least 0 | +0.099 ns | +0.102 ns at fast | met |
@@ -100,6 +100,10 @@ cases, and both revisions at every target with SIGNOFF PASS. The layout
 check's fanout rows, which leave antenna diodes out, pass on a leaf with
 diodes and fail on a leaf of nine sinks and a configuration leaf of seven,
 planted in the finished base of build r22 (`make check-layout-test`).
+The `kinds` case sends a beat of every unknown kind before, inside and
+after the rows of a frame; it fails when `occ_vec_ingress` decodes either
+kind from bits `[34:32]` alone, which the twelve runs of the bench pass
+(`doc/model.rst`). The RTL and the layouts are unchanged by it.
 
 Open:
 
@@ -109,6 +113,9 @@ Open:
 - The SRAM macros are black boxes in DRC and LVS.
 - The survivor `decide` stuck at 1 in `clear_tags` rests on reasoning, not a
   proof (`doc/verification.rst`).
+- Sign-off's bench takes twelve runs, so `wrap` and `kinds` run as extra
+  benches: they count in coverage and mutants in CI and in `make signoff`,
+  but a release run (`make release`) counts the twelve runs alone.
 
 ## Tools you need
 

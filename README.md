@@ -59,9 +59,10 @@ record `runs/rev6_tag_wrap.rst`.
   build. Its scripts and checks are in `eco/metal_only/` and run with the
   flow of commit `7e97a31` (`runs/metal_eco.rst`).
 
-`.ci/run` passed from a fresh clone with an empty HOME at `d74a018` (12
-checks, the revision's bench among them); the design, flow and sign-off
-checks are as at `8705475`, and `e894a84` added `make check-layout-test`.
+`.ci/run` passed from a fresh clone with an empty HOME at `56699d1` (12
+checks, the revision's bench among them, in 16 min); the design and flow are
+as at `8705475`, `e894a84` added `make check-layout-test`, and `56699d1`
+added the `kinds` case to both sign-off configurations' extra benches.
 
 ## Targets and results
 

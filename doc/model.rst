@@ -203,17 +203,7 @@ neither: ``frames`` sends one beat of kind 2 inside a row and one of kind 15
 after a frame's rows, ``random`` one of kind 7 after a frame's rows, and
 ``wrap`` beats of kind 2 after a frame's rows (the model's drop counters).
 A decode of the kind from three bits therefore leaves every trace of those
-cases as it was. In a copy of the model whose vector test reads
-``kind & 7``, and in another whose packet test does, ``model/gen_cases.py
---out`` to a scratch folder wrote results and requests that differ from the
-committed ones in ``kinds`` alone, and ``kinds`` missed its goals. In a copy
-of the checkout whose ``rtl/occ_vec_ingress.v`` decodes ``head_vector`` from
-``head[34:32]``, ``signoff run signoff/anguilla_occ.toml --only
-design,bench,coverage`` passed all twelve runs of the bench and failed the
-coverage check on the run of ``kinds``, whose first fetch request came at
-cycle 590 in place of 843 and to another address. With ``head_config``
-decoded from ``head[34:32]`` in the same way, the bench again passed and
-``kinds`` failed with no result by cycle 5,349 of 720 expected.
+cases as it was.
 
 Limitations
 -----------

@@ -102,9 +102,7 @@ check's fanout rows, which leave antenna diodes out, pass on a leaf with
 diodes and fail on a leaf of nine sinks and a configuration leaf of seven,
 planted in the finished base of build r22 (`make check-layout-test`).
 The `kinds` case sends a beat of every unknown kind before, inside and
-after the rows of a frame; it fails when `occ_vec_ingress` decodes either
-kind from bits `[34:32]` alone, which the twelve runs of the bench pass
-(`doc/model.rst`). The RTL and the layouts are unchanged by it.
+after the rows of a frame.
 
 Open:
 
